@@ -1,0 +1,18 @@
+.DEFAULT_GOAL := help
+
+BUILD := build
+export BUILD
+
+include flow/synth.mk
+include flow/pnr.mk
+include model/murphi.mk
+include tb/bench.mk
+
+help:
+	@echo "make bench      testbench runs on the RTL (Verilator)"
+	@echo "make synth      synthesis to build/synth"
+	@echo "make place      floorplan, power grid, scan and placement"
+	@echo "make ci         the checks that CI runs"
+	@echo "make model      Murphi models (outside CI)"
+
+.PHONY: help
