@@ -84,6 +84,11 @@ module sheema_rst
   logic cap_l2;
   logic cap_l3;
   logic cap_leaf;
+  logic lookup_root_access;
+  logic lookup_l1_access;
+  logic lookup_l2_access;
+  logic lookup_l3_access;
+  logic lookup_leaf_access;
 
   // probe and read taps
   logic                    tap_root_empty;
@@ -143,6 +148,11 @@ module sheema_rst
     .eng_l2_sel(eng_l2_sel),
     .eng_l3_sel(eng_l3_sel),
     .eng_leaf_sel(eng_leaf_sel),
+    .lookup_root_access(lookup_root_access),
+    .lookup_l1_access(lookup_l1_access),
+    .lookup_l2_access(lookup_l2_access),
+    .lookup_l3_access(lookup_l3_access),
+    .lookup_leaf_access(lookup_leaf_access),
     .acc_kind(acc_kind),
     .acc_addr(acc_addr),
     .acc_wdata(acc_wdata),
@@ -191,7 +201,12 @@ module sheema_rst
     .cap_l1(cap_l1),
     .cap_l2(cap_l2),
     .cap_l3(cap_l3),
-    .cap_leaf(cap_leaf)
+    .cap_leaf(cap_leaf),
+    .lookup_root_access(lookup_root_access),
+    .lookup_l1_access(lookup_l1_access),
+    .lookup_l2_access(lookup_l2_access),
+    .lookup_l3_access(lookup_l3_access),
+    .lookup_leaf_access(lookup_leaf_access)
   );
 
   update_engine engine (
