@@ -24,6 +24,8 @@ module ring_node
   logic [RING_W-1:0]      buffer_data;
   logic [RING_DATA_W-1:0] scratch;
   logic                   ack_seen;
+  logic                   in_ready_q;
+  logic                   out_valid_q;
 
   logic                   is_reply;
   logic                   is_write;
@@ -92,10 +94,15 @@ module ring_node
   assign local_reply = {1'b1, is_write, local_error, {RING_HOP_W{1'b0}}, address, local_value};
   assign core_reply = {1'b1, is_write, core_error, {RING_HOP_W{1'b0}}, address, core_rdata};
 
+  // The handshake outputs are masked by the synchronized reset, so that no message is taken or offered in the
+  // first ring_clk cycle of a reset, before the registers have cleared.
+  assign ring_in_ready = in_ready_q && !ring_reset;
+  assign ring_out_valid = out_valid_q && !ring_reset;
+
   // buffer and output register moves
   // A core access leaves the buffer only when its reply enters the output register, because the core holds
   // core_rdata stable for as long as core_request stays high.
-  assign out_free = !ring_out_valid || ring_out_ready;
+  assign out_free = !out_valid_q || ring_out_ready;
   assign core_answered = core_request && ack_seen;
   assign move = buffer_valid && out_free && (passing || !core_access || core_answered);
   assign load = ring_in_valid && ring_in_ready;
@@ -104,18 +111,18 @@ module ring_node
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       buffer_valid <= 1'b0;
-      ring_in_ready <= 1'b0;
-      ring_out_valid <= 1'b0;
+      in_ready_q <= 1'b0;
+      out_valid_q <= 1'b0;
       core_request <= 1'b0;
       scratch <= '0;
     end else begin
       buffer_valid <= load || (buffer_valid && !move);
-      ring_in_ready <= !load && !(buffer_valid && !move);
+      in_ready_q <= !load && !(buffer_valid && !move);
 
       if (move) begin
-        ring_out_valid <= 1'b1;
+        out_valid_q <= 1'b1;
       end else if (ring_out_ready) begin
-        ring_out_valid <= 1'b0;
+        out_valid_q <= 1'b0;
       end
 
       if (start_core) begin

@@ -1,0 +1,204 @@
+========================
+Sheema-RST design review
+========================
+
+The plan was reviewed before design work, with only the statement of work and the plan to go on. R1 to
+R7 come from the first review of the plan and S1 to S3 from the second. M1 was found when the reference
+model was written, and P1 when the pipeline was changed after the first placement. C1 to C6 cover the
+reset, crossing and scan parts, which the first review left to the specification, and were worked
+through as the specification was written. Each fault was shown on a concrete case, and the plan or the
+specification was changed to remove it. A fault is high when it gives a wrong result or misses a
+sign-off limit, medium when a result depends on something that the plan did not fix, and low when
+stating the behaviour is enough.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The ``fakeram_256x128`` model of the kit ORs a write into the old word. Modifying the remote
+       node of a range from 0x001 to 0x002 returns 0x003, a split that rewrites a child count of 6 as 4
+       reads back 6, and bits that power up unknown stay unknown when zero is written. Icarus cannot
+       read the specify block of the model, and the kit has no model of ``fakeram7_64x256``.
+     - high
+     - Project models of both macros, in which a write replaces the word, read data is unknown after an
+       edge with the enable low, and an unknown control with the enable high corrupts the array. They
+       serve all simulations and are the macro models for sign-off.
+     - ``test=r1_split_rewrite``, and the four-state reset simulation, which loads the models
+   * - R2
+     - With one range [0x1000, 0x1FFF], a lookup of key 0x0800 descends through child 0 to that entry,
+       and with only key <= limit tested it hits with remote granule base - 0x800. The probe also takes
+       that entry as predecessor and refuses an insert below the lowest base as overlap.
+     - high
+     - A hit needs base <= key <= limit, the lower test taken from the borrow of key - base. The probe
+       treats an entry above the key as no predecessor.
+     - ``test=r2_below_base``
+   * - R3
+     - An L3 split leaves the L2 separator 0x40 over node Y. Deleting base 0x40 makes Y start at 0x50.
+       An insert of [0x38, 0x48] is then refused as overlap against the stale separator, and if it were
+       placed, a lookup of 0x44 would be led to Y and fault.
+     - high
+     - Each separator equals the first base to its right. A delete that removes the first entry of a
+       subtree raises the bounding separator, in the deepest ancestor whose index is above zero, in any
+       order. The probe returns a valid flag with the next separator, so a limit of 0xFFFFFFFF passes
+       when there is none.
+     - ``test=r3_separator_raise``, and the reference model, which checks the invariant after each
+       command. The run adds two ranges to the left node, because the merge rule would otherwise
+       combine the two L3 nodes of this case and no raise would take place.
+   * - R4
+     - With 3 and 4 splits and no merges, inserts are refused at 1,066 ascending, 471 to 736 descending
+       and about 1,300 random ranges at 15 root keys, and at about 2,200 random ranges at 31. After
+       deletes only 31 ranges are guaranteed (47 at 31 keys), and the 3,072 entries cannot be filled.
+     - high
+     - A 6 and 1 split for an append after the rightmost child, a merge on delete when two siblings fit
+       in one row, 31 root keys, and the four capacities measured by the reference model and stated
+       in the specification.
+     - the capacity runs of the reference model, and ``test=r4_full``
+   * - R5
+     - Sign-off adds 2.5 mW per ``fakeram_256x128`` and 3 mW for ``fakeram7_64x256`` to their Liberty
+       power, which charges 1.345 pJ per clock edge (3.1 mW a macro at 909 ps). A 50 um tile over the
+       leaves then draws 21.7 mA per rail and drops about 23.5 mV (3.4%) with the planned feed points,
+       against 21 mV.
+     - high
+     - Each macro clock is gated by its chip enable, and the grid is sized for Liberty power plus the
+       addition. M6 straps take at most 30% of the M6 tracks and M7 takes the heavier straps.
+     - the sign-off ir check with the planned feed points
+   * - R6
+     - Only M6 runs lengthwise over the macros. At the cut between ``l3_ram_a1`` and ``l3_ram_b0`` the
+       first floorplan needed about 920 wires (engine write bus, probe rows, the rows of the A pair, key
+       and root writes) against the 918 M6 tracks that 30% straps leave.
+     - medium
+     - Rows are compared where their bits land, and only compare results cross channels. The L3 low
+       and high halves get separate channels, and the engine sits beside L2 and L3 with its buses in
+       the south band. Each cut keeps within 70% of the free M6 tracks.
+     - the floorplan's cut report, and the global-route overflow at placement
+   * - R7
+     - The root synthesizes to 2,071 cells at 15 keys and 4,096 at 31, and the rest of the block is
+       estimated at 32,000 to 39,000 cells. At 31 keys the block lands near 35,000 to 43,000 placed
+       cells against the planned 50,000.
+     - medium
+     - Per-unit estimates in the plan. The first synthesis counts cells by unit, the root size is then
+       set, and if the count still falls short the specification corrects the planned size. No logic
+       is added to reach a size.
+     - the run record of the first synthesis, with the count by unit at the chosen root size
+   * - M1
+     - An insert below the lowest base has no predecessor, and the plan's probe then takes the next
+       separator above the key as the next base, which skips the first entry. With one range
+       [0x1000, 0x1FFF], an insert of [0x0F00, 0x1000] finds no separator, is done, and leaves two
+       overlapping ranges.
+     - high
+     - When the entry reached on the leftmost path has a base above the key, its base is the next base,
+       and the insert is refused as overlap.
+     - ``test=r2_below_base``
+   * - S1
+     - The ring port had no ready. A forwarded message that meets this node's reply at ``ring_out`` is
+       lost, and so is a message that arrives during a ring reset.
+     - high
+     - ``ring_in_ready`` and ``ring_out_ready`` added. Ready is low in ring reset, the node holds its
+       reply until ``ring_out`` is free, and the master accepts all replies.
+     - ``test=ring`` (collisions with ``ring_out_ready`` low), and the Murphi message model
+   * - S2
+     - An insert of [0x100, 0x050] was done. A later insert of [0x100, 0x200] found it as predecessor,
+       with a limit below 0x100, and was done too, leaving two entries with one base.
+     - high
+     - An insert with limit below base is refused as bad range (5). The test comes before the overlap
+       test, and nothing is written.
+     - ``test=commands``
+   * - S3
+     - Whether a delete merges a node with its left or its right sibling decides the shape of the tree,
+       and with it whether a later insert returns full or done. The plan left the choice open, so the
+       full status could not be predicted.
+     - medium
+     - A merge tries the left sibling when there is one and otherwise the right one. A split keeps three
+       children in the left part, or six and one for an append at the right end of a level. The rule is
+       stated for each level in the specification.
+     - ``test=merge_choice``
+   * - C1
+     - The plan asserts the resets asynchronously, but the synchronizer and the flops behind it are all
+       reset synchronously. At power-up, with ``rst_n`` low while ``clk`` is stopped and released before
+       ``clk`` has made two edges, the core never sees the reset. The root count, the credits and the
+       valid flags keep their power-up values, and lookups read rows at random pointers.
+     - medium
+     - The minimum reset lengths hold with both clocks running, and both resets are applied at
+       power-up with both clocks running.
+     - the four-state reset simulation, and ``test=reset_core`` and ``test=reset_ring`` at the minimum
+       length from a random start
+   * - C2
+     - ``lk_req_ready``, ``upd_req_ready`` and ``ring_in_ready`` are registers cleared by the
+       synchronized reset. With ``rst_n`` first sampled low at edge S, the synchronized reset is high
+       after S+1 but the readies stay high until S+2. A lookup or command handed over at S+2 is thus
+       taken while the logic behind the port is in reset, and is lost. The ring port behaves the same
+       way in a ring reset.
+     - medium
+     - Each ready output is gated by the synchronized reset of its domain. Transfers at S and S+1 take
+       place before the reset and are discarded, as the interface specification states.
+     - ``test=reset_core``, ``test=reset_ring`` and ``test=reset_both``, with the reset start swept
+       over a whole transfer
+   * - C3
+     - A core reset that clears the core side of the register handshake while the ring's request is high
+       drops the acknowledge within two ``clk`` cycles. The 5 ns ring side can catch a runt acknowledge
+       and take read data that the reset is clearing, or the core repeats the access when the reset
+       ends.
+     - medium
+     - The core side of the handshake has no reset. It answers a request taken during a core reset with
+       the error bit and data zero, holds acknowledge and data until the ring drops its request, and is
+       idle after that.
+     - ``test=ring`` (core reset in each cycle of a core access), and the Murphi message model, which
+       shows the failing case when the core side is reset
+   * - C4
+     - A read of LOOKUPS has been acknowledged when a ring reset clears the node. If the next request, a
+       read of FAULTS, is raised while the synchronized acknowledge of the old access is still high, the
+       node returns the LOOKUPS count as FAULTS without error. A ring reset that ends before the core has
+       seen the request fall also lets the core capture the next message in the buffer, so that a
+       SCRATCH write is performed as a CONTROL write.
+     - medium
+     - The node raises a core request only while its synchronized acknowledge is low, and the ring reset
+       lasts at least 40 ns, which covers the return of the core side to idle.
+     - ``test=reset_ring`` (ring reset at the minimum length in each cycle of a core access), and the
+       Murphi message model
+   * - C5
+     - A ring reset during a CONTROL write clears the node after the core side has taken the write.
+       ``lookup_stop`` or ``update_stop`` changes and no reply reaches the master. When a short core
+       reset falls between the capture and the write, CONTROL even holds the value after the core
+       reset.
+     - low
+     - None in logic, because the master has lost the reply either way. The interface specification
+       states the outcome, and software rewrites CONTROL after a ring reset.
+     - ``test=reset_ring`` (ring and core reset during a CONTROL write), and the Murphi message model
+   * - C6
+     - The clock gates take ``scan_en`` as test enable. During shift each macro is clocked with shift data
+       on its controls, and afterwards the root count holds shift data. Lookups after a scan test return
+       translations from rows that the shift wrote.
+     - low
+     - None in logic. The specification requires ``rst_n`` after a scan test, and a core reset empties
+       the table without clearing the macros.
+     - ``test=reset_core`` from a random start
+   * - P1
+     - The first placement missed 909 ps on the root compare into the L1 address and on the L2 compare
+       into the four L3 macros. The root compares move into the request cycle, with the pointer select
+       in the next cycle. A lookup in the slot right after a root insert at position p then combines
+       compares against the old separators with the new pointers. If its old index is p or more it
+       takes the pointer one place to the left of its child and faults in a live range, which neither
+       the table before nor the table after the insert gives.
+     - high
+     - The slot after each root operation is kept empty, with neither a lookup nor a probe in it, and
+       the fence asserts this. The L3 address gets a transport register from the spare cycle, and the
+       latency without contention becomes 13 cycles, at the limit.
+     - ``test=update_race`` (lookups in each cycle during splits that reach the root), the fence
+       assertion, and ``test=workload`` for the latency
+
+The first review also found that the plan placed the macro pins on a short edge. They lie on the
+84 um and 46.8 um edges, and the plan was corrected. It worked the cascaded split's write order, the
+12-cycle latency, the response queue credits, the pointer encodings, the translation arithmetic, the
+reuse of freed rows, clear, back-pressure on both response channels and bad opcodes through the plan
+without finding a fault.
+
+After the first review the fence lost the drain counter of the first plan. An engine access uses the
+cycle in which its slot passes its level, and slots do not overtake. A lookup therefore sees the writes
+of older slots and none of younger ones. The Murphi pipeline model finds no error without the drain,
+and ``test=update_race`` covers the change.

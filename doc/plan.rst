@@ -1,0 +1,969 @@
+========================
+Sheema-RST specification
+========================
+
+Sheema-RST is the range-based segment translator of one 400G fabric port. It takes a 48-bit fabric
+address and returns a remote node and a remote address. The upper 32 bits of the address are the key
+(a 64 KB granule) and the lower 16 bits are the offset. The key is searched in a table of up to 3,072
+non-overlapping ranges, held as a pipelined B+-tree in 19 SRAM macros, at one lookup per cycle of the
+1.1 GHz core clock. Two instances sit on the die. The block is built on ASAP7 with M8, M9, V7 and V8
+removed, and signals and power share M1 to M7. Its ports and registers, and the outcome of requests that
+meet, are given in the Sheema-RST interface specification.
+
+Translation
+===========
+
+A range holds a base, an inclusive limit, a remote base, a remote node and four permission bits. A key
+hits the range when base <= key <= limit, and the response then carries the remote node, the permission
+bits and the remote address ``{remote_base + (key - base) mod 2^32, offset}``. A key that no range covers
+returns a fault with node, address and permissions at zero. The permission bits are returned as stored.
+
+One lookup per cycle at 909 ps gives 1.1 G lookups/s. A 400G port carrying 64-byte requests needs
+400 Gb/s / 512 b = 0.78 G lookups/s, which leaves a margin of 41%.
+
+Table
+=====
+
+The table is a B+-tree of fixed height with four levels of internal nodes above the leaf entries. The
+root is held in flip-flops and has up to 31 separator keys and 32 child pointers (``ROOT_KEYS`` = 31 in
+the package). Levels 1, 2 and 3 hold nodes of up to five separators and six children, one node to a
+256-bit SRAM row. A level-3 child pointer names one leaf entry, and each leaf entry is one range.
+
+Child i of a node covers the keys from separator i-1 up to, but not including, separator i. A node
+with c children holds c-1 valid separators, and its child count is stored with it. The child index at a
+node is the number of valid separators that are less than or equal to the key. It lies between 0 and
+c-1, and the pointer that it selects is always valid. No row is read unless a valid pointer names it.
+A node on a path holds at least one child. The root alone may hold none, which is the empty table.
+
+Each separator equals the first base in the subtree to its right. This is the separator invariant. A
+descent therefore reaches the entry with the largest base not above the key, or the first entry of the
+leftmost subtree when the key lies below the lowest base. The leaf check reports a hit only when
+base <= key <= limit. That test also rejects the leftmost case and the short state inside a delete in
+which a separator is still below the new first base of its subtree.
+
+Node row
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - row bits
+     - field
+   * - 32i+31 : 32i, i = 0 to 4
+     - separator i
+   * - 160+12j+11 : 160+12j, j = 0 to 5
+     - child pointer j
+   * - 234 : 232
+     - child count, 1 to 6
+   * - 255 : 235
+     - zero
+
+Separators and pointers beyond the child count are written as zero.
+
+Leaf entry
+----------
+
+============  ====================
+entry bits    field
+============  ====================
+31 : 0        base
+63 : 32       limit
+95 : 64       remote base
+107 : 96      remote node
+111 : 108     permissions
+127 : 112     zero
+============  ====================
+
+Root
+----
+
+The root holds separators 0 to 30 of 32 bits, pointers 0 to 31 of 6 bits, and a 6-bit child count from
+0 to 32. The count is reset to zero. Separators and pointers need no reset, because none is used beyond
+the count.
+
+Pointers
+--------
+
+Pointers in SRAM rows are 12-bit fields, and the bits above the encoding are zero.
+
+==============  =====================  ================================================
+pointer in      names                  encoding
+==============  =====================  ================================================
+root            L1 row 0 to 63         bits 5:0
+L1 row          L2 row 0 to 255        bits 7:0
+L2 row          L3 row 0 to 511        bit 8 bank (0 = A, 1 = B), bits 7:0 row in bank
+L3 row          leaf entry 0 to 3071   bits 11:8 leaf bank 0 to 11, bits 7:0 row
+==============  =====================  ================================================
+
+Free rows
+---------
+
+Free rows and free leaf entries of each level form a list threaded through the free rows themselves. A
+free row holds the index of the next free row in bits 11:0 and a valid flag for it in bit 12, and zero
+elsewhere. Each level also keeps a high-water mark, the number of rows that have been used since the
+last reset or clear. A row is taken from the head of its free list when the list is not empty, and
+otherwise from the high-water mark. Taking the head reads the head row to learn its successor. A freed
+row receives the old head as its link and becomes the new head. Leaf entries are numbered 256 x bank +
+row, and the high-water mark fills leaf bank 0 first. Because no row is read before it has
+been written, no memory is cleared after reset and no result depends on the power-up contents of a
+macro.
+
+Lookup pipeline
+===============
+
+Edge n is the n-th rising edge of ``clk`` after the edge of the request handshake, which is edge 0. The
+input register of each SRAM serves as the pipeline register for its address, and its read data is
+captured in a row register one edge later. Each level thus compares from a registered row, and its
+compare and child select fit in one cycle. The edges are fixed as ``EDGE_*`` constants in the package.
+
+=====  ==========================================  ================================================
+edge   loaded at the edge                          logic in the cycle before the edge
+=====  ==========================================  ================================================
+0      request register with the root compares     key from the port or the probe, root compares
+1      L1 address into ``l1_ram``                  root one-hot, pointer select and address mux
+2      L1 row register                             L1 read
+3      L2 address into both L2 macros              L1 compare and child select
+4      L2 row register                             L2 read
+5      L3 address register and bank select         L2 compare and child select
+6      L3 address into bank A or B                 transport to the L3 macros
+7      L3 row register                             L3 read and bank mux
+8      leaf pointer register                       L3 compare and child select
+9      leaf address into one of 12 banks           pointer broadcast along the leaf group
+10     leaf entry register                         leaf read and 12 to 1 bank mux
+11     result register                             bound check and offset add
+12     response queue head or queue entry          queue write, or bypass into the head
+=====  ==========================================  ================================================
+
+The response handshake can take place at edge 13 at the earliest, and the latency without contention is
+13 cycles, which is the limit. The plan had 12 cycles and one spare, and the spare cycle now carries the
+L3 address from the L2 channel to the four L3 macros, which placed timing showed to be needed.
+
+The incoming key is compared with the 31 root separators in the request cycle, and the compare results
+are registered with the request. The cycle that ends at edge 1 then holds only the one-hot code, the
+pointer select and the address mux.
+
+Each slot carries a lookup flag, a probe flag and an empty flag down the pipeline. A slot that enters the
+root compare while the root count is zero is marked empty. It enables no SRAM and returns a fault. At
+L3 only the bank named by pointer bit 8 is enabled, and in the leaf group only the bank named by bits
+11:8.
+
+Leaf check
+----------
+
+The leaf check runs in the cycle that ends at edge 10. It forms ``key - base`` once. The borrow of that
+difference is the test key < base, and the sum of the difference and the remote base, taken modulo
+2^32, is the remote granule. A hit needs a slot that is not empty, no borrow and key <= limit. The result
+register holds the tag, the fault bit and, on a hit, the remote node, the remote address and the
+permissions. On a fault these fields are zero.
+
+Response queue and credits
+--------------------------
+
+The response queue has 16 entries, and the response ports are driven from its head register. A credit
+counter counts the lookups between their acceptance and their response handshake. A request is accepted
+only while a credit is free. The queue can then take all lookups in flight, and the pipeline does not
+stall. ``lk_rsp_ready`` low therefore only lowers ``lk_req_ready`` once the credits are used up.
+
+``lk_req_ready`` is a register, gated by the synchronized core reset. The register is set when a credit
+remains after the accept and dequeue of the current cycle, no engine access is being held off and
+``lookup_stop`` is low.
+
+With ``lk_rsp_ready`` high, a lookup holds its credit for 13 cycles. At full rate 13 of the 16 credits
+are in use and three are spare. With ``lk_rsp_ready`` low, lookups are accepted until 16 are in flight,
+and all of them fit in the queue when they reach it. Probe slots and empty engine slots hold no credit
+and write nothing into the queue.
+
+Update commands
+===============
+
+An update command is one 128-bit beat on ``upd_req_data``. Each command returns one response with its
+tag and a status. Command bits that an opcode does not use are ignored.
+
+============  ===================================
+beat bits     field
+============  ===================================
+31 : 0        base
+63 : 32       limit
+95 : 64       remote base
+107 : 96      remote node
+111 : 108     permissions
+115 : 112     opcode
+127 : 116     tag
+============  ===================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 24 52
+
+   * - opcode
+     - command
+     - fields used
+     - action
+   * - 1
+     - insert
+     - base to permissions
+     - adds the range
+   * - 2
+     - delete
+     - base
+     - removes the range with the given base
+   * - 3
+     - modify
+     - base, remote base, remote node, permissions
+     - rewrites remote base, remote node and permissions of the range with the given base, and
+       keeps its base and limit
+   * - 4
+     - clear
+     - none
+     - empties the table
+   * - other
+     - none
+     - none
+     - refused as bad opcode
+
+========  ============  ===========================================
+status    name          returned by
+========  ============  ===========================================
+0         done          a command that completes
+1         overlap       insert
+2         not found     delete, modify
+3         full          insert
+4         bad opcode    opcodes other than 1 to 4
+5         bad range     insert with limit below base
+========  ============  ===========================================
+
+A refused command writes nothing and leaves the table unchanged.
+
+Update engine
+-------------
+
+The update engine works on one command at a time. ``upd_req_ready`` is a register, gated by the
+synchronized core reset, and is set only while the engine is idle, no response waits and ``update_stop``
+is low. The response is held in registers until it is taken. The engine reaches the memories and the
+root only through the fence, one access at a time, in the slots described under Fence. An access is a
+probe, a read or a write of one row at one level, or a root operation.
+
+A probe is an internal lookup of a key in an engine slot. It returns, for each level, the row that it
+read and the child index that it took, the root index and count with the separators and pointers beside
+that index, the L3 row, and the leaf entry at the L3 child index.
+
+========  ==============================================================================
+root op   effect
+========  ==============================================================================
+init      count 1, pointer 0 set to the given L1 row
+insert    pointer inserted at position p >= 1 with the given key as separator p-1, count + 1
+remove    child p removed with separator p-1, or separator 0 when p = 0, count - 1
+set sep   separator p set to the given key
+clear     count 0
+========  ==============================================================================
+
+Table algorithm
+===============
+
+The reference model and the RTL follow this algorithm, and their results must agree at the ports. In
+the text, B and L are the command's base and limit. A probe of B gives the root index i0, the L1, L2 and
+L3 rows on the path and their indices i1, i2 and i3, and the counts of each node.
+
+Insert
+------
+
+1. When L < B, the status is bad range. This is tested before anything else.
+2. When the root count is zero, one leaf entry and one row each at L3, L2 and L1 are taken. They are
+   written in the order leaf entry, L3 row with one child, L2 row with one child, L1 row with one child,
+   and then the root with root op init. The status is done.
+3. Otherwise B is probed. The predecessor is the entry at L3 index i3 if its base is at most B. The
+   next base is then separator i of the deepest node on the path whose index i is below its count minus
+   one, and there is no next base when no node on the path meets that condition. When the entry at i3
+   has a base above B, which can happen only on the leftmost path with i3 = 0, there is no predecessor
+   and the next base is the base of that entry.
+4. The insert overlaps when the limit of the predecessor is at least B, or when a next base exists and L
+   is at least the next base. An existing entry with base B is therefore an overlap.
+5. The new entry goes into the L3 node at position p = i3 + 1 when there is a predecessor, and at p = 0
+   otherwise.
+6. Before any write, the capacity is checked. A free leaf entry is needed. Going up from L3, as long as
+   the node on the path is full (six children), its level needs a free row for a new sibling and the
+   check moves on to the parent. The status is full when no leaf entry is free, when a level that needs
+   a row has none, or when the check reaches a full root (32 children).
+7. The entry is inserted into its node as described under Node insert and split.
+
+Node insert and split
+---------------------
+
+A child C with separator S is inserted at position p into a node N with c children.
+
+* When c < 6, N is rewritten with C at position p. For p >= 1, S becomes separator p-1. Position 0 occurs
+  only at L3 on the leftmost path, and then the old first base of N becomes separator 0.
+* When c = 6, the seven children are split between N and a new row at the same level. If p = 6 and N is
+  the rightmost node of its level (the index of each ancestor on the path equals its count minus one),
+  N keeps its six children and is not rewritten, and the new row holds C alone. Otherwise N keeps
+  children 0 to 2 and the new row takes children 3 to 6. The new row is then inserted into the parent at
+  the position after N, with its first base as separator, by the same rule.
+* The root takes an insertion with root op insert. The root does not split.
+
+With the 6 and 1 split, an ascending load fills all rows except the last one of each level.
+
+Delete
+------
+
+B is probed. The status is not found unless the entry at L3 index i3 exists and its base equals B.
+Otherwise the entry is removed from its L3 node, and the removal climbs the path. It carries the node N,
+the index j of the child to remove, a raise flag r and a raise value V. It starts at the L3 node with
+j = i3, with r set when i3 = 0, and with V equal to separator 0 of the L3 node.
+
+At a node N with c children, N' is N without child j. For j > 0 separator j-1 is dropped with it, and for
+j = 0 separator 0 is dropped. jp is the index of N in its parent.
+
+1. When N' has no children, N is unlinked. The removal continues at the parent with j = jp, r set when
+   jp = 0, and V equal to separator 0 of the parent.
+2. Otherwise one merge is tried. The partner is the left sibling when jp > 0, and otherwise the right
+   sibling when jp is below the count of the parent minus one. The partner row is read. When the
+   children of N' and of the partner number six or fewer:
+
+   * With the left partner, the partner row is rewritten with its children followed by those of N'. The
+     separator between them is V when r is set, and parent separator jp-1 otherwise. The removal
+     continues at the parent with j = jp and r clear.
+   * With the right partner, the partner row is rewritten with the children of N' followed by its own,
+     with parent separator 0 between them. The removal continues at the parent with j = 0 and keeps r
+     and V.
+
+3. Otherwise N' is written to the row of N. When r is set, the deepest ancestor on the path whose index
+   jA is above zero gets V as separator jA-1 (root op set sep at the root). When no ancestor has an index
+   above zero, nothing is raised. The removal ends.
+
+At the root, removing child j is root op remove. The root is not merged, and a root count of zero is the
+empty table. Merges happen at L1, L2 and L3, always with a partner under the same parent.
+
+Modify and clear
+----------------
+
+A modify probes B and returns not found unless the entry at L3 index i3 has base B. It then writes that
+entry once, with the new remote base, remote node and permissions.
+
+A clear sets the root count to zero with root op clear, returns the high-water marks to zero, empties
+the free lists and sets the range count to zero. No row is written.
+
+Write order
+-----------
+
+Lookups run between the writes of the engine, and each state between two writes must answer as the
+table before or after the command. The writes are therefore made in this order.
+
+* Insert: the reads of the free-list heads that the insert needs (leaf entry, then L3, L2 and L1), then
+  the new leaf entry, then the new sibling rows from L3 upward, then the parent that takes the last
+  insertion without splitting (a row or the root), and last the rewritten original rows from the
+  highest level downward.
+* Delete: from L3 upward, the read of the merge partner where one is tried and the write of the
+  combined or shortened row, then the write or root op at which the removal stops, then the raise, and
+  last the frees from the leaf entry upward. A combined row is thus written before the parent drops the
+  node that was merged into it, and no row or entry is freed while a reachable row still points to it.
+* A raise could be written at any point of the delete without harm. It only moves keys that no range
+  covers, and such keys fault on either side of the separator.
+
+The write that makes the change visible to a lookup is the effect point of the command. For an insert
+it is the write that puts the pointer to the new entry into a reachable row. For a delete it is the first
+write after which no reachable row leads a key of the range to its entry. A modify takes effect at its
+leaf write, and a clear at its root op.
+
+Fence
+=====
+
+The SRAMs have one port, and lookups may fill all cycles. The engine therefore uses a level only in an
+empty slot of the pipeline. The access takes the first cycle without a request handshake, and the
+request register loads an empty slot at the next edge, which is edge 0 of the engine slot. When a
+request is accepted in a cycle in which an access waits, ``slot_hold`` holds ``lk_req_ready`` low for
+the next cycle, so that the access waits at most two cycles. The access then drives the macro or the
+root in the cycle in which its slot passes that level.
+
+==========  =====  ===================================  ===========================
+access      level  macro or root access at slot edge    row or tap valid in cycle
+==========  =====  ===================================  ===========================
+root op     root   1                                    none
+read/write  L1     1                                    2 to 3
+read/write  L2     3                                    4 to 5
+read/write  L3     6                                    7 to 8
+read/write  leaf   9                                    10 to 11
+probe       all    compare before 0, then 1, 3, 6, 9    1 to 2 (root), 2 to 3,
+                                                        4 to 5, 7 to 8, 10 to 11
+==========  =====  ===================================  ===========================
+
+A write or root op completes in the cycle of its access. A read completes in the cycle in which its row
+is on the tap, and a probe in the cycle of its leaf entry. The engine starts the next access only after
+the current one has completed.
+
+The slot after each root op is kept empty, with neither a lookup nor a probe in it. Its root compares
+are made in the request cycle, before the root write lands at edge 1 of the root op slot, while its
+pointer select runs after the write. A lookup in that slot would combine compares against the old
+separators with the new pointers. The fence asserts that no lookup or probe is loaded in that slot.
+
+Slots do not overtake each other, and an engine access is made in the cycle in which its slot passes
+its level. A lookup thus sees, at each level, the engine accesses of older slots and none of younger
+slots. The engine accesses follow one another in slot order, and a lookup therefore sees the table
+after some prefix of the engine writes. The write order makes each such prefix answer as the table
+before or after the command, and a node being split needs no drain. The fence asserts in simulation
+that the lookup side enables no access at a level in a cycle that an engine access holds.
+
+Each engine access costs one lookup slot, and a root op two. An insert without a split takes three slots
+(the probe, the leaf write and the L3 write). Each level that splits adds up to two writes, and each row
+taken from a free list adds the read of its link.
+
+Capacities
+==========
+
+The table holds at most 3,072 ranges. How many fit before an insert is refused as full depends on the
+order of the inserts and deletes. The reference model gives these figures (loads of single-granule
+ranges, random loads over eight seeds, each until the first refusal as full).
+
+==========  =========  ==========  ==================  ==========
+root keys   ascending  descending  random, min / mean  guaranteed
+==========  =========  ==========  ==================  ==========
+31          3,072      2,050       2,191 / 2,213       47
+15          3,072      1,066       1,235 / 1,329       31
+==========  =========  ==========  ==================  ==========
+
+An ascending load fills all leaf entries and all L3 rows. A descending load lands each insert at child
+0 and splits 3 and 4, and at 31 keys it runs out of L3 rows with about four entries in each row
+while the root is also full. A random load at 31 keys runs out of L3 rows.
+
+The guaranteed figure is derived. An insert is refused as full only when no leaf entry is free, when a
+level that the split cascade needs has no free row, or when the cascade reaches a full root. L3 runs out
+of rows only with all 512 rows linked, which needs at least 512 ranges. L2 and L1 cannot run out, since
+at most 32 x 6 = 192 L2 rows and 32 L1 rows are reachable. A full root with a full path below it needs
+six ranges in the L3 node, one in each of its five siblings, one under each of the five other children
+of the L2 node and one under each of the other 31 children of the root, which is ROOT_KEYS + 16 = 47
+ranges. No insert is therefore refused as full while fewer than 47 ranges are stored, and the merges on
+delete do not raise this bound. A command sequence of 4,198 updates reaches it, and random deletes from
+a full table stay far above it (942 at the lowest).
+
+Memories
+========
+
+=====  ===================  =====  ============  ===================================================  ==============
+level  macro                count  words x bits  instances                                            size (um)
+=====  ===================  =====  ============  ===================================================  ==============
+L1     ``fakeram7_64x256``  1      64 x 256      ``l1_ram``                                           33.25 x 46.80
+L2     ``fakeram_256x128``  2      256 x 128     ``l2_ram_0`` (bits 127:0), ``l2_ram_1`` (255:128)    16.72 x 84.00
+L3     ``fakeram_256x128``  4      256 x 128     ``l3_ram_a0``, ``l3_ram_a1`` (bank A),               16.72 x 84.00
+                                                 ``l3_ram_b0``, ``l3_ram_b1`` (bank B)
+leaf   ``fakeram_256x128``  12     256 x 128     ``leaf_ram_0`` to ``leaf_ram_11``                    16.72 x 84.00
+=====  ===================  =====  ============  ===================================================  ==============
+
+In each L3 bank the ``0`` macro holds row bits 127:0 and the ``1`` macro bits 255:128. The macros cover
+18 x 1,404.5 + 1,556.1 = 26,837 um2. Their signal pins lie on one long edge (84 um and 46.8 um) on M4, at
+a pitch of 0.288 um and 0.048 um, and their obstructions cover M1 to M4 only. In the LEF orientation the
+pins face west.
+
+The macros are reached only through the wrappers ``sram_256x128`` and ``sram_64x256``, and clock gates
+and synchronizers only through ``clock_gate`` (``ICGx1_ASAP7_75t_R`` with its test enable) and
+``sync_2ff``. The Liberty of the macros charges 1.345 pJ on each clock edge. Each macro clock therefore
+passes through a clock gate of its own, enabled by the chip enable of the macro.
+
+The Liberty is a single typical view (218 ps clock to output, 50 ps setup and hold). Sign-off derates
+the macros by 10%, and all timing and power figures that rest on them are estimates.
+
+Macro models
+------------
+
+The ``fakeram_256x128`` model of the kit ORs a write into the old word and holds a specify block that
+Icarus cannot read, and the kit ships no model of ``fakeram7_64x256``. The models in ``models/`` replace
+both in all simulations and are named as the macro models for sign-off. A write replaces the
+word. Read data is unknown after a write and after a clock edge at which the enable is low. An unknown
+enable, write enable or address at a clock edge with the enable not low makes the whole array unknown.
+The design uses read data only in the cycle after a read.
+
+Register ring
+=============
+
+The register ring is a daisy chain of register nodes on ``ring_clk``, addressed by hop count. The two
+instances on the die therefore need no strap. The node forwards requests for other nodes, executes the
+requests addressed to it and passes replies on. It buffers one message, and it drives its reply or a
+forwarded message onto ``ring_out`` only when ``ring_out`` is free. The ring master accepts all replies.
+The message format and the registers are given in the interface specification.
+
+The ID and SCRATCH registers are in the ring domain. The STATUS, CONTROL and counter registers are in
+the core domain, and the node reaches them through a four-phase request and acknowledge handshake with
+each direction synchronized by ``sync_2ff``.
+
+1. A core-register request waits in the node buffer. The node raises its request only while the
+   synchronized acknowledge is low. The request fields come straight from the buffer, which does not
+   change until the handshake ends.
+2. The core side sees the request through its synchronizer and captures the fields. The next cycle
+   decodes the address, and the cycle after that performs the access. The error bit is set when the
+   synchronized core reset is high at that edge, and CONTROL is then not written. The acknowledge rises
+   at the same edge.
+3. When the node sees the acknowledge and ``ring_out`` is free, it builds the reply from the read data and
+   the error bit, which the core holds while the acknowledge is high, empties its buffer and drops the
+   request at the same edge.
+4. The core drops the acknowledge at the first edge after it sees the request low.
+
+The core side of the handshake has no reset. It returns to idle through the handshake itself within
+four ``clk`` cycles of the request falling, as it does in a ring reset. It therefore answers during a
+core reset with the error bit instead of losing the acknowledge. The counters count one ``clk`` cycle
+after their events, which are registered first, and CONTROL drives ``lookup_stop`` and ``update_stop``
+from the cycle after the write. CONTROL and the counters reset with the core.
+
+Clocks, resets and modes
+========================
+
+============  ============  ==========  ===========  ==========
+clock         port          func        shift        pin edge
+============  ============  ==========  ===========  ==========
+core          ``clk``       909 ps      10 ns        west
+ring          ``ring_clk``  5 ns        10 ns        south
+============  ============  ==========  ===========  ==========
+
+The two clocks are asynchronous in both modes. Setup uncertainty is 27 ps and hold uncertainty 8 ps on
+both clocks, with 5% on-chip variation on cells and nets and 10% on the macros.
+
+=====  =============  =============  ===========================
+mode   ``scan_en``    ``scan_mode``  clocks
+=====  =============  =============  ===========================
+func   0              0              909 ps and 5 ns
+shift  1              1              both at 10 ns (100 MHz)
+=====  =============  =============  ===========================
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are active low and asserted
+asynchronously at the port. Each passes through ``reset_sync``, two ``sync_2ff`` stages in its
+domain, and then acts as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The
+synchronizer flops have no reset either. A reset therefore acts only while its clock runs. In
+``scan_mode`` the synchronizer output is replaced by the
+port value, so that reset is controllable in test.
+
+Either reset can act alone. While a domain is in reset its ready outputs are low and its valid outputs
+are low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - reset
+     - clears
+   * - ``rst_n``
+     - The lookups in flight and the response queue with its credits, the command in flight and its
+       response, the table (root count 0, high-water marks 0, free lists empty, range count 0), the
+       fence, CONTROL and the counters, and the core side of the ring handshake.
+   * - ``ring_rst_n``
+     - The ring node with its message buffer and output register, SCRATCH and the ring side of the
+       handshake. Translation and updates go on.
+
+A ring access to a core-domain register that is performed while the core is in reset completes with
+the error bit and writes nothing.
+
+Minimum reset lengths
+---------------------
+
+The lengths hold with both clocks running at their functional periods, Tc = 909 ps and Tr = 5 ns. A
+synchronizer stage that samples a changing pin may resolve one edge late, and each crossing below is
+counted with that extra edge.
+
+==============  ========  =====================================================================
+reset           minimum   set by
+==============  ========  =====================================================================
+``rst_n``       4 ns      ports stop accepting before the pin rises, 4 Tc = 3.64 ns
+``ring_rst_n``  40 ns     the core side of the handshake is idle and seen idle, 38.64 ns
+==============  ========  =====================================================================
+
+The synchronized core reset rises at most 3 Tc after ``rst_n`` falls (the first edge, one edge for a
+metastable sample, and the second stage), and the ready outputs are low from the next edge at the
+latest. The pin must stay low until then. Otherwise a transfer offered in the first cycle after the pin
+rises could be accepted and then discarded by a late reset. One edge in reset clears all core
+registers, and the core reset clears no handshake with the ring domain. The whole requirement is
+therefore 4 Tc.
+
+``ring_rst_n`` clears the request of the node at most 4 Tr = 20 ns after the pin falls. The core sees
+the request low within 3 Tc and drops the acknowledge at the next edge, 3.64 ns later. The synchronizer
+of the node shows the acknowledge low within 3 Tr = 15 ns after that. With the pin low for
+20 + 3.64 + 15 = 38.64 ns the core side is idle and seen idle before the node leaves reset, and the
+release adds at least 2 Tr of margin. A shorter ring reset can leave the core side still capturing the
+old request, so that a later message in the buffer is taken as a core access, or can let the
+acknowledge of the dropped access answer the next one.
+
+After either reset, a request offered in the first cycle is taken as soon as the ready output rises, 3 or
+4 edges after the pin rises. A core-register access sent in the first ``ring_clk`` cycle after ``rst_n``
+rises is performed at least Tr + 2 Tc after the pin, when the core reset has ended, and returns the
+reset values without error.
+
+Scan
+----
+
+The design is full scan with clock gating. Each clock domain has separate chains, eight on ``clk`` and
+one on ``ring_clk``, stitched by location after placement. No chain crosses a domain or ends on the
+first stage of a synchronizer. The clock gates take ``scan_en`` as their test enable, and all gated
+clocks, the macro clocks included, run during shift. The macros are written with shift data during
+shift, and a core reset is needed after a scan test. The scan ports stand in the RTL, with ``scan_out``
+tied low until stitching.
+
+Partition
+=========
+
+The block is one flat level, ``sheema_rst``. Its critical paths run between neighbouring macro groups
+along the whole strip. A partition boundary would cut the node rows and the engine's write bus, and would
+add port budgets to the single-cycle compare paths.
+
+Floorplan
+=========
+
+Core size
+---------
+
+The core area is the standard-cell area after scan replacement plus the macro area, divided by the
+starting utilization of 0.52, at an aspect ratio of 5:1 with the long axis east-west. The first
+synthesis gives 4,987 um2 of cells after scan replacement, against the 7,000 um2 that the plan had
+estimated.
+
+* core area = (4,987 + 26,837) / 0.52 = 61,200 um2
+* core width = sqrt(5 x 61,200) = 553 um, core height = 553 / 5 = 111 um
+* band height = (111 - 84) / 2 = 13.5 um north and south of the 84 um macros
+* macro length along the row = 18 x 16.72 + 33.25 = 334.2 um, leaving 219 um for ten channels (22 um
+  each on average)
+
+The floorplan script computes these figures from the netlist and rounds the core to whole rows and
+sites. The die adds a margin for the power grid. The outline is fixed from the first synthesis and
+becomes a limit at RTL freeze.
+
+Macro row and channels
+----------------------
+
+The macros stand in one row, west to east in pipeline order, with their pin edges (84 um and 46.8 um)
+along the north-south axis. Pin edges face channels and pinless edges stand back to back. Each channel
+holds the logic for the two macros that face it. A macro whose pins face east is mirrored about its
+vertical axis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - channel
+     - west side
+     - east side
+     - contents
+   * - west end
+     - none
+     - ``l1_ram``, pins west
+     - request register, root and its compare, L1 row register and compare
+   * - L2
+     - ``l2_ram_0``, pins east
+     - ``l2_ram_1``, pins west
+     - L2 row register and compare
+   * - L3 low
+     - ``l3_ram_a0``, pins east
+     - ``l3_ram_b0``, pins west
+     - bits 127:0 of the selected L3 row, compares of separators 0 to 3
+   * - L3 high
+     - ``l3_ram_a1``, pins east
+     - ``l3_ram_b1``, pins west
+     - bits 255:128 of the selected L3 row, compare of separator 4, child select, leaf pointer register
+   * - leaf i, i = 0 to 5
+     - ``leaf_ram_2i``, pins east
+     - ``leaf_ram_2i+1``, pins west
+     - bank enables, address, two-bank mux stage
+
+A row is compared where its bits land, and only compare results cross between channels. The request
+register and the root lie at the west end under the ``lk_req_`` pins. The leaf check and the response
+queue lie in the middle of the leaf group under the ``lk_rsp_`` pins, and the bank mux reaches half of
+the group each way. The leaf group is 200.6 um of macros plus six channels. The update engine lies in
+the south band beside the L2 and L3 channels, which its full-row reads and writes serve. Its 256-bit bus
+to the internal levels and its 128-bit leaf bus run in the south band, and the ``upd_`` and ``ring_``
+pins lie under it.
+
+Pins
+----
+
+=====  ==========================================  =====
+edge   ports                                       pins
+=====  ==========================================  =====
+north  ``lk_req_*``, west end                      62
+north  ``lk_rsp_*``, middle of the leaf group      79
+south  ``upd_req_*``, ``upd_rsp_*``                148
+south  ``ring_*``, ``ring_clk``, ``ring_rst_n``    102
+south  ``scan_*``                                  20
+west   ``clk``, ``rst_n``                          2
+=====  ==========================================  =====
+
+The L2 and L3 macros with their three channels span about 160 um of the south edge. The 270 south pins
+need 52 um of it at a pitch of 0.192 um (four M5 tracks).
+
+Routing budget at the cuts
+--------------------------
+
+M5 and M7 run north-south and the macros block M1 to M4, so M6 is the only layer that runs lengthwise
+over the macros. The bands add M2, M4 and M6.
+
+* M6 tracks over an 84 um macro: 84 / 0.064 = 1,312
+* left free by M6 straps at 30% of the tracks: 918
+* lengthwise wires allowed over the macros at any cut, 70% of the free tracks: 642
+
+The signal groups that run lengthwise are the slot fields carried from the west end to the leaf check
+(key, offset, tag and flags, 63 bits), the pointer and enables from each compare to the next level, the
+engine's 256-bit row bus and the root operation west of the engine, the read and probe taps from the L1
+row register and the leaf entry register back to the engine (256 and 128 bits), and the engine's 128-bit
+leaf bus east of it. The cut report of the floorplan lists the wires at each cut between macros against
+the figures above, and the global-route congestion map must show no overflow.
+
+Cycle budgets
+-------------
+
+The macro clocks arrive 40 ps ahead of the flops that drive the macros (see Clock distribution). The
+macro figures are the typical view with the 10% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - path
+     - budget
+     - left for logic and wire
+   * - row register to next macro input
+     - 909 - 40 - 27 - 55 (setup)
+     - 787 ps
+   * - row register to flop, and flop to flop
+     - 909 - 27
+     - 882 ps
+   * - macro output to row register
+     - 909 + 40 - 27 - 240 (clock to output)
+     - 682 ps
+   * - ``lk_`` input to register, register to ``lk_`` output
+     - 909 - 364 (40%) - 27
+     - 518 ps
+   * - ``upd_`` input or output
+     - 909 - 455 (50%) - 27
+     - 427 ps
+   * - ``ring_`` input or output
+     - 5,000 - 2,250 (45%) - 27
+     - 2,723 ps
+
+The 787 ps covers the clock to output of the row register, the compare of all separators in parallel,
+the child select and the address mux into L1 and L2. The L2 compare ends in the L3 address register
+within the 882 ps, less the clock to output and setup of the flops, and the following cycle carries the
+address to the L3 macros within 787 ps. The root compares take the 518 ps of the ``lk_`` input budget,
+with the key fanned out to the 31 comparators as a buffer tree. The 682 ps covers the transport of the
+read data and the bank mux, and is tightest for the leaf group.
+
+Clock distribution
+==================
+
+``clk`` enters at the west end and is distributed as a spine along the strip with a tap in each
+channel. The SRAM clock pins hang on the same tree as the flops and arrive about 40 ps ahead of the
+flops that drive them. Each macro input needs 50 x 1.1 = 55 ps of hold plus 8 ps of uncertainty, on about
+2,750 inputs (18 x 138 + 264). The early macro clock covers 40 ps of that, the launching flop and wire
+cover the rest, and hold buffers are the fallback. The 40 ps is taken from the compare paths, which have
+the margin shown under Cycle budgets. ``ring_clk`` enters on the south edge and serves the ring node
+under the ``ring_`` pins.
+
+Power grid
+==========
+
+The grid uses M1 and M2 rails, M5 straps (also over every macro, reaching its M4 supply pins), M6
+straps and M7 straps. The M6 straps take at most 30% of the M6 tracks, because M6 is the only lengthwise
+layer over the macros, and M7, which carries few signals, takes the heavier straps.
+
+VDD and VSS are fed at points on their M7 straps. The points lie at a pitch of 50 um along the length,
+in two rows at one quarter and three quarters of the core height, with the VSS points offset by 25 um
+from the VDD points. They stand for the bump plan of the package.
+
+IR budget
+---------
+
+The static drop is judged at the typical corner (0.70 V), where 3% allows 21 mV on each rail. Sign-off
+adds 2.5 mW to each ``fakeram_256x128`` and 3 mW to the ``fakeram7_64x256`` on top of their Liberty
+power.
+
+* Liberty power of a macro clocked in each cycle: 2 x 1.345 pJ / 909 ps + 0.129 mW leakage = 3.09 mW
+* added by sign-off: 18 x 2.5 + 3.0 = 48 mW for the block
+* macros clocked in each cycle at full rate: ``l1_ram``, both L2 macros, one L3 pair and one leaf bank,
+  6 x 2.96 = 17.8 mW, plus 19 x 0.129 = 2.5 mW leakage
+* macro power of the block at full rate: 48 + 17.8 + 2.5 = 68 mW
+
+The worst tile is a 50 um stretch over a pair of leaf macros. With all macros clocked in each cycle it
+draws 21.7 mA per rail and drops about 23.5 mV with the planned feed points (Sheema-RST design review,
+finding R5), which is over the budget. Gating each macro clock by its chip enable removes the clock
+power of the unselected banks. With all lookups in the same leaf bank, the tile carries 2 x 2.5 + 2.96 +
+2 x 0.129 = 8.2 mW of macro power instead of 11.2 mW. That is 4.3 mA less, and the drop scaled in
+proportion is about 18.8 mV (2.7%), a margin of about 2 mV. The grid is sized for Liberty power plus the
+sign-off addition with the macro clocks gated. These figures rest on the typical macro view and are
+estimates.
+
+Reduced stack
+=============
+
+A script builds the reduced technology from the installed ASAP7 platform into the build folder. The
+technology LEF is written without M8, M9, V7 and V8, and the RC and layer settings without them. The
+flow, extraction and sign-off use that LEF, routing stops at M7, and a check of the project fails on any
+shape on M8, M9, V7 or V8 in the GDS.
+
+Size
+====
+
+``ROOT_KEYS`` sets both the root size and the capacity. It may be set from 15 to 31 to bring the placed
+cell count nearest the planned 50,000. The first synthesis counted the cells by unit at 31 keys (run
+record First synthesis by unit).
+
+==============================================================  ==================  ===============
+part                                                            planned cells       first synthesis
+==============================================================  ==================  ===============
+root and its compare                                            4,100               14,193
+level stages, leaf mux and check, pipeline registers            5,000               6,815
+response queue                                                  2,200               2,388
+update engine with splits and merges                            8,000 to 10,000     11,171
+fence, ring, crossings, clock gates, macro wrappers             1,600               1,316
+repeaters, repair, hold and clock buffers                       10,000 to 15,000    after placement
+==============================================================  ==================  ===============
+
+The units add up to 35,883 cells, and the flat netlist has 33,100 cells with 6,255 flops. The root is
+3.5 times its planned size, because its separators and pointers are flops and it holds the shift
+network for the engine's root operations and the taps on both sides of the selected child. At 15 keys
+the flat netlist has 26,361 cells, so the knob spans about 6,700 cells. With 10,000 to 15,000 cells of
+repeaters, repair and buffers, 31 keys puts the placed count near 43,000 to 48,000 and 15 keys near
+36,000 to 41,000. Both lie below 50,000, 31 keys is nearest and also gives the larger capacity, and
+``ROOT_KEYS`` stays at 31. The planned size is corrected to the count of the first placement. No logic
+is added to reach a size.
+
+Sign-off targets
+================
+
+Timing is signed off at SS (0.63 V, 100 C) with on-chip variation, hold also at FF. Power and IR drop
+are taken at TT. The ``signoff`` configuration ``signoff/sheema_rst.toml`` includes the locked limits,
+with the modes ``func`` and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - target
+     - limit
+     - measured by
+   * - clock periods, uncertainty and variation in both modes
+     - as under Clocks, resets and modes
+     - ``signoff`` timing
+   * - port budgets
+     - as in the interface specification, section Port timing
+     - ``signoff`` timing
+   * - lookups accepted per 1,000 cycles
+     - at least 1,000 (1.1 G/s)
+     - bench, ``FIGURE lookups_per_kcycle``
+   * - lookup latency without contention
+     - at most 13 cycles
+     - bench, ``FIGURE lookup_latency``
+   * - SLVT share of instances
+     - at most 35%
+     - project script
+   * - utilization at floorplan, outline
+     - 52%, 5:1, long axis east-west
+     - project script
+   * - static IR drop per rail
+     - at most 3%
+     - ``signoff`` ir
+   * - signal and supply layers
+     - M1 to M7
+     - ``signoff`` routing
+   * - shapes on M8, M9, V7, V8 in the GDS
+     - none
+     - project script
+   * - scan shift through each chain, reset to known outputs
+     - all chains, no unknown control output
+     - project scripts
+
+The lookups per 1,000 cycles are counted in the lookup-only window of the workload run, and the latency
+is the longest distance from request to response handshake without contention. Scripts of the project
+also report clock skew and insertion delay.
+
+Protocol models
+===============
+
+``make model`` runs two Murphi models outside CI, each on one thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 16 44
+
+   * - model
+     - states, rules
+     - time
+     - result
+   * - messages
+     - 3,056,004, 14,035,290
+     - 51 s
+     - no error, all requests and commands can still be answered from any state
+   * - pipeline
+     - 2,559,154, 4,863,238
+     - 32 s
+     - no error, each update completes from any state, all covers reached
+
+The message model holds a ring master with up to two requests outstanding, this node with its buffer,
+output register, registered ready, core request and acknowledge synchronizer, a next node, the core
+side of the handshake with ``update_stop``, one ring reset and one core reset at any point, and the update
+channel with its registered ready and a response held until taken. Synchronizers pass a level after any
+delay and may miss a pulse, and the interleaving of rules stands for any clock ratio and any
+back-pressure. It checks that each returning message answers the oldest outstanding request with no
+duplicate and nothing after a reset dropped it, that a request past the last node comes back, that a
+core reply belongs to the request in the buffer, that ready is low in reset, and that each response
+belongs to the accepted command. It leaves out data values other than the ``update_stop`` bit, the lookup
+port and ``lookup_stop``, resets of the next node and of the master, more than two outstanding requests
+(three ran past five minutes without an error and are not claimed), exact clock ratios and synchronizer
+depths (the model allows more than the RTL does), and the work of the engine.
+
+The pipeline model follows the pipeline cycle by cycle. The request register loads a lookup, the engine
+slot or nothing at each edge, ``lk_req_ready`` is a register set from the previous ``slot_hold``, and
+each engine access acts at the edge of its level with one access at a time. The engine plans each insert
+and delete with the table algorithm, scaled to two children a row (an append keeps the full node and
+puts the new child alone, otherwise one child stays). It checks that a lookup returns the table before
+or after the update in progress when it entered, that no lookup reads a freed or unwritten row, that an
+engine read sees the rows that its plan was built on, that an access waits at most two cycles for its
+slot, and that every update completes. Its size is keys 1 to 4 with single-key ranges, two SRAM levels
+without L3, two children a row, a root of two children, two L1 rows, three L2 rows and four leaf entries,
+with the leaf edges earlier than in the block. It leaves out the leaf free list (each range
+uses the entry of its key), clear, modify, bad opcode and bad range, lookups other than one tracked
+lookup, which only occupy slots, and the response queue with its credits, which can only give the engine
+more empty slots. It follows the pipeline before the timing change of the first placement, with the root
+compare after the request register and no empty slot after a root op.
+
+The models fixed these points of the design.
+
+* A ring reset must last until the core side is idle and seen idle, which the 40 ns minimum gives.
+* The core side of the register handshake is not reset by the core reset.
+* The node raises a core request only while it sees the acknowledge low.
+* A ring reset drops the messages that the node holds, and the system that resets the ring knows which
+  replies it has lost. Software rewrites CONTROL after a ring reset.
+* The fence needs no drain with the write order of the table algorithm. Consistency rests on slot order
+  and on one engine access at a time, and moving one level's engine write by one or two cycles within
+  its slot still passes, because two engine slots are never adjacent.
+
+Each counterexample is a case of a bench run. The first was found in the message model as first
+written. The others were found on copies of the models with one of the points above reversed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - counterexample
+     - bench case
+   * - A ring reset drops a CONTROL write that the core has captured, and a core reset starts and ends
+       before the core performs it. CONTROL holds the written value after the core reset, and no reply
+       is sent.
+     - ``test=reset_ring``: ring and core reset during a CONTROL write. CONTROL then reads zero or the
+       written value, and a write of zero clears it.
+   * - A ring reset shorter than the minimum drops the request before the core sees it fall. The core
+       captures the next message in the buffer as a core access, or the old acknowledge answers the
+       next request with the old data.
+     - ``test=reset_ring``: ring reset at the minimum length started in each ``clk`` cycle of a core
+       access, then a read of another core register in the first cycle. The reply carries the new
+       register, and CONTROL does not change.
+   * - A request raised before the acknowledge of the previous one has fallen takes that acknowledge
+       as its reply.
+     - ``test=ring``: back-to-back reads of different core registers with ``ring_out_ready`` random.
+   * - A core reset that clears the core side drops the acknowledge after the node has seen it. The
+       node takes data that the core no longer holds, and the core performs the request again.
+     - ``test=ring``: core reset at the minimum and at a long length started in each ``clk`` cycle of a
+       core access. There is one reply, and CONTROL agrees with its error bit.
+   * - Rewritten rows written before the new siblings: after inserts of 2 and 3, an insert of 1 splits
+       their node, and a lookup of 2 during it misses a stored range.
+     - ``test=update_race``, with a lookup offered in each cycle during the update.
+   * - Rows freed before the unlinking write, or engine writes made outside their slot: a lookup during
+       the delete of the last range reaches the freed entry and reads its free-list link as a range.
+     - ``test=update_race``
+   * - ``lk_req_ready`` not lowered by ``slot_hold``: with a request in each cycle the engine gets no
+       slot.
+     - ``test=update_race`` and ``test=workload``, with a request offered in each cycle while updates run
