@@ -489,8 +489,8 @@ each direction synchronized by ``sync_2ff``.
    change until the handshake ends.
 2. The core side sees the request through its synchronizer and captures the fields. The next cycle
    decodes the address, and the cycle after that performs the access. The error bit is set when the
-   synchronized core reset is high at that edge, and CONTROL is then not written. The acknowledge rises
-   at the same edge.
+   synchronized core reset is high at that edge, or when the request was already high at the end of the
+   last core reset, and CONTROL is then not written. The acknowledge rises at the same edge.
 3. When the node sees the acknowledge and ``ring_out`` is free, it builds the reply from the read data and
    the error bit, which the core holds while the acknowledge is high, empties its buffer and drops the
    request at the same edge.
@@ -549,8 +549,10 @@ are low.
      - The ring node with its message buffer and output register, SCRATCH and the ring side of the
        handshake. Translation and updates go on.
 
-A ring access to a core-domain register that is performed while the core is in reset completes with
-the error bit and writes nothing.
+A ring access to a core-domain register that is performed while the core is in reset, or whose request
+was already raised when the core reset ended, completes with the error bit and writes nothing. The
+second rule covers power-up, when the unreset ring node may hold a request of random content while the
+short core reset ends first.
 
 Minimum reset lengths
 ---------------------

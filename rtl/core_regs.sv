@@ -30,6 +30,8 @@ module core_regs
   localparam int INDEX_UPDATES = int'(REG_UPDATES[2:0]);
 
   logic                   request_seen;
+  logic                   armed;
+  logic                   held_armed;
   logic                   start;
   logic                   captured;
   logic                   decoded;
@@ -59,7 +61,17 @@ module core_regs
   // handshake
   // The responder has no reset of its own. It answers during a core reset with the error bit, and it falls back
   // to idle whenever the ring drops core_request, which a ring reset does.
+  // A request that was already high when the core reset ended (at power-up it can come from the unreset ring
+  // node) is answered with the error bit and writes nothing: armed is set only once core_request has been seen low.
   assign start = request_seen && !core_ack && !captured && !decoded;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      armed <= 1'b0;
+    end else if (!request_seen) begin
+      armed <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     captured <= start;
@@ -67,6 +79,7 @@ module core_regs
     core_ack <= request_seen && (core_ack || decoded);
 
     if (start) begin
+      held_armed <= armed;
       held_write <= core_write;
       held_index <= core_index;
       held_wdata <= core_wdata;
@@ -78,8 +91,8 @@ module core_regs
     end
 
     if (decoded) begin
-      core_error <= core_reset;
-      if (core_reset) begin
+      core_error <= core_reset || !held_armed;
+      if (core_reset || !held_armed) begin
         core_rdata <= '0;
       end else if (held_write) begin
         core_rdata <= {{(RING_DATA_W-2){1'b0}}, held_wdata};
@@ -113,7 +126,7 @@ module core_regs
       faults <= '0;
       updates <= '0;
     end else begin
-      if (decoded && held_write) begin
+      if (decoded && held_write && held_armed) begin
         lookup_stop <= held_wdata[0];
         update_stop <= held_wdata[1];
       end
