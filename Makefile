@@ -7,6 +7,7 @@ include flow/synth.mk
 include flow/pnr.mk
 include model/murphi.mk
 include tb/bench.mk
+include flow/checks.mk
 
 help:
 	@echo "make bench      testbench runs on the RTL (Verilator)"
