@@ -14,8 +14,11 @@ module leaf_check
   logic [KEY_W-1:0] base;
   logic [KEY_W-1:0] limit;
   logic [KEY_W-1:0] remote_base;
-  logic [KEY_W:0]   difference;
+  logic [KEY_W-1:0] partial_sum;
+  logic [KEY_W-1:0] partial_carry;
   logic [KEY_W-1:0] remote_granule;
+  logic             above_base;
+  logic             below_limit;
   logic             hit;
 
   // entry fields
@@ -23,10 +26,16 @@ module leaf_check
   assign limit = entry[LIMIT_LSB +: KEY_W];
   assign remote_base = entry[RBASE_LSB +: KEY_W];
 
-  // lower bound from the borrow
-  assign difference = {1'b0, key} - {1'b0, base};
-  assign remote_granule = remote_base + difference[KEY_W-1:0];
-  assign hit = !empty && !difference[KEY_W] && key <= limit;
+  // remote granule as remote_base + key + ~base + 1
+  // The three operands are reduced carry-save, and the +1 of the subtraction enters as the carry into bit 0.
+  assign partial_sum = remote_base ^ key ^ ~base;
+  assign partial_carry = (remote_base & key) | (remote_base & ~base) | (key & ~base);
+  assign remote_granule = partial_sum + {partial_carry[KEY_W-2:0], 1'b1};
+
+  // bounds in parallel
+  assign above_base = at_least(key, base);
+  assign below_limit = at_least(limit, key);
+  assign hit = !empty && above_base && below_limit;
 
   // response fields, zero on a fault
   assign fault = !hit;

@@ -77,7 +77,7 @@ module lookup_pipe
     logic [NODE_KEYS-1:0] at_or_above;
     count = row[COUNT_LSB +: COUNT_W];
     for (int i = 0; i < NODE_KEYS; i++)
-      at_or_above[i] = count > COUNT_W'(i + 1) && key >= row[SEP_LSB + KEY_W * i +: KEY_W];
+      at_or_above[i] = count > COUNT_W'(i + 1) && at_least(key, row[SEP_LSB + KEY_W * i +: KEY_W]);
     child_select[0] = !at_or_above[0];
     for (int j = 1; j < NODE_KEYS; j++)
       child_select[j] = at_or_above[j - 1] && !at_or_above[j];
@@ -97,9 +97,12 @@ module lookup_pipe
   endfunction
 
   logic request_handshake;
+  logic ready_q;
+  logic head_valid;
   logic response_handshake;
   logic [OUTSTANDING_W-1:0] outstanding;
   logic [OUTSTANDING_W-1:0] outstanding_next;
+  logic [KEY_W-1:0]         request_key;
 
   logic                 stage0_lookup;
   logic                 stage0_probe;
@@ -144,37 +147,40 @@ module lookup_pipe
   logic                 stage5_lookup;
   logic                 stage5_probe;
   logic                 stage5_empty;
+  logic                 stage5_bank_a;
+  logic                 stage5_bank_b;
   logic [KEY_W-1:0]     stage5_key;
   logic [OFFSET_W-1:0]  stage5_offset;
   logic [TAG_W-1:0]     stage5_tag;
   logic [L3_ADDR_W-1:0] stage5_l3_addr;
-  logic                 stage5_bank_a;
-  logic                 stage5_bank_b;
 
   logic                 stage6_lookup;
   logic                 stage6_probe;
   logic                 stage6_empty;
+  logic                 stage6_bank_a;
+  logic                 stage6_bank_b;
   logic [KEY_W-1:0]     stage6_key;
   logic [OFFSET_W-1:0]  stage6_offset;
   logic [TAG_W-1:0]     stage6_tag;
   logic [L3_ADDR_W-1:0] stage6_l3_addr;
-  logic [ROW_W-1:0]     stage6_row;
 
-  logic                   stage7_lookup;
-  logic                   stage7_probe;
-  logic                   stage7_empty;
-  logic [KEY_W-1:0]       stage7_key;
-  logic [OFFSET_W-1:0]    stage7_offset;
-  logic [TAG_W-1:0]       stage7_tag;
-  logic [LEAF_ADDR_W-1:0] stage7_leaf_ptr;
+  logic                 stage7_lookup;
+  logic                 stage7_probe;
+  logic                 stage7_empty;
+  logic [KEY_W-1:0]     stage7_key;
+  logic [OFFSET_W-1:0]  stage7_offset;
+  logic [TAG_W-1:0]     stage7_tag;
+  logic [L3_ADDR_W-1:0] stage7_l3_addr;
+  logic [ROW_W-1:0]     stage7_row;
 
   logic                   stage8_lookup;
+  logic                   stage8_probe;
   logic                   stage8_empty;
   logic [KEY_W-1:0]       stage8_key;
   logic [OFFSET_W-1:0]    stage8_offset;
   logic [TAG_W-1:0]       stage8_tag;
   logic [LEAF_ADDR_W-1:0] stage8_leaf_addr;
-  logic [LEAF_BANKS-1:0]  stage8_bank;
+  logic [LEAF_BANKS-1:0]  stage8_leaf_bank;
 
   logic                   stage9_lookup;
   logic                   stage9_empty;
@@ -182,10 +188,18 @@ module lookup_pipe
   logic [OFFSET_W-1:0]    stage9_offset;
   logic [TAG_W-1:0]       stage9_tag;
   logic [LEAF_ADDR_W-1:0] stage9_leaf_addr;
-  logic [LEAF_W-1:0]      stage9_entry;
+  logic [LEAF_BANKS-1:0]  stage9_bank;
 
   logic                   stage10_lookup;
-  logic [RESPONSE_W-1:0]  stage10_response;
+  logic                   stage10_empty;
+  logic [KEY_W-1:0]       stage10_key;
+  logic [OFFSET_W-1:0]    stage10_offset;
+  logic [TAG_W-1:0]       stage10_tag;
+  logic [LEAF_ADDR_W-1:0] stage10_leaf_addr;
+  logic [LEAF_W-1:0]      stage10_entry;
+
+  logic                   stage11_lookup;
+  logic [RESPONSE_W-1:0]  stage11_response;
 
   logic                    root_empty;
   logic [ROOT_PTR_W-1:0]   root_child;
@@ -202,8 +216,9 @@ module lookup_pipe
   logic [HALF_W-1:0]       l2_read_0;
   logic [HALF_W-1:0]       l2_read_1;
   logic [NODE_CHILDREN-1:0] l2_select;
+  logic [L3_ADDR_W-1:0]    l2_child;
+  logic                    l2_forward;
 
-  logic                    l3_access;
   logic                    l3_write;
   logic [L3_ADDR_W-1:0]    l3_addr;
   logic                    l3_enable_a;
@@ -213,6 +228,7 @@ module lookup_pipe
   logic [HALF_W-1:0]       l3_read_b0;
   logic [HALF_W-1:0]       l3_read_b1;
   logic [NODE_CHILDREN-1:0] l3_select;
+  logic [LEAF_ADDR_W-1:0]  leaf_pointer;
 
   logic                    leaf_access;
   logic                    leaf_write;
@@ -230,9 +246,17 @@ module lookup_pipe
   // credits
   // Every lookup in flight holds a credit from its request handshake on, so an entry is always free for it
   // at the end of the pipeline.
+  // The port handshakes are masked by the synchronized reset, so that nothing is taken or offered in the first
+  // cycle of a reset, before the registers have cleared.
+  assign lk_req_ready = ready_q && !reset;
+  assign lk_rsp_valid = head_valid && !reset;
+
   assign request_handshake = lk_req_valid && lk_req_ready;
   assign response_handshake = lk_rsp_valid && lk_rsp_ready;
-  assign slot_free = !request_handshake;
+
+  // A probe takes only a slot in which lk_req_ready is low, so that the root key select below can follow that
+  // register instead of the handshake, which arrives late from the port.
+  assign slot_free = acc_kind == ACC_PROBE ? !ready_q : !request_handshake;
 
   always_comb begin
     outstanding_next = outstanding;
@@ -245,18 +269,20 @@ module lookup_pipe
   always_ff @(posedge clk) begin
     if (reset) begin
       outstanding <= '0;
-      lk_req_ready <= 1'b0;
+      ready_q <= 1'b0;
       lookup_accepted <= 1'b0;
       lookup_faulted <= 1'b0;
     end else begin
       outstanding <= outstanding_next;
-      lk_req_ready <= outstanding_next < OUTSTANDING_W'(RSP_QUEUE_DEPTH) && !slot_hold && !lookup_stop;
+      ready_q <= outstanding_next < OUTSTANDING_W'(RSP_QUEUE_DEPTH) && !slot_hold && !lookup_stop;
       lookup_accepted <= request_handshake;
       lookup_faulted <= response_handshake && lk_rsp_fault;
     end
   end
 
   // request register
+  assign request_key = ready_q ? lk_req_addr[ADDR_W-1 -: KEY_W] : acc_key;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stage0_lookup <= 1'b0;
@@ -268,12 +294,12 @@ module lookup_pipe
   end
 
   always_ff @(posedge clk) begin
-    stage0_key <= probe_inject ? acc_key : lk_req_addr[ADDR_W-1 -: KEY_W];
+    stage0_key <= request_key;
     stage0_offset <= lk_req_addr[OFFSET_W-1:0];
     stage0_tag <= lk_req_tag;
   end
 
-  // root compare and L1 address
+  // root compare in the request cycle, child select and L1 address
   root_node root (
     .clk(clk),
     .reset(reset),
@@ -420,18 +446,45 @@ module lookup_pipe
     stage4_row <= {l2_read_1, l2_read_0};
   end
 
-  // L2 compare and L3 address
+  // L2 compare into the L3 transport register
   assign l2_select = child_select(stage4_row, stage4_key);
   assign tap_l2_addr = stage4_l2_addr;
   assign tap_l2_row = stage4_row;
   assign tap_l2_idx = child_index(l2_select);
 
-  assign lookup_l3_access = (stage4_lookup || stage4_probe) && !stage4_empty;
-  assign l3_access = eng_l3_sel || lookup_l3_access;
+  assign l2_child = L3_ADDR_W'(child_pointer(stage4_row, l2_select));
+  assign l2_forward = (stage4_lookup || stage4_probe) && !stage4_empty;
+
+  // The transport register is placed beside the L3 macros and drives them one edge later. Its bank selects are
+  // low in an empty slot, which leaves that slot's L3 cycle to the engine.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage5_lookup <= 1'b0;
+      stage5_probe <= 1'b0;
+      stage5_bank_a <= 1'b0;
+      stage5_bank_b <= 1'b0;
+    end else begin
+      stage5_lookup <= stage4_lookup;
+      stage5_probe <= stage4_probe;
+      stage5_bank_a <= l2_forward && !l2_child[L3_ADDR_W-1];
+      stage5_bank_b <= l2_forward && l2_child[L3_ADDR_W-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage5_empty <= stage4_empty;
+    stage5_key <= stage4_key;
+    stage5_offset <= stage4_offset;
+    stage5_tag <= stage4_tag;
+    stage5_l3_addr <= l2_child;
+  end
+
+  // L3 address and bank enables
+  assign lookup_l3_access = (stage5_lookup || stage5_probe) && !stage5_empty;
   assign l3_write = eng_l3_sel && acc_kind == ACC_WRITE;
-  assign l3_addr = eng_l3_sel ? acc_addr[L3_ADDR_W-1:0] : L3_ADDR_W'(child_pointer(stage4_row, l2_select));
-  assign l3_enable_a = l3_access && !l3_addr[L3_ADDR_W-1];
-  assign l3_enable_b = l3_access && l3_addr[L3_ADDR_W-1];
+  assign l3_addr = eng_l3_sel ? acc_addr[L3_ADDR_W-1:0] : stage5_l3_addr;
+  assign l3_enable_a = (eng_l3_sel && !acc_addr[L3_ADDR_W-1]) || stage5_bank_a;
+  assign l3_enable_b = (eng_l3_sel && acc_addr[L3_ADDR_W-1]) || stage5_bank_b;
 
   sram_256x128 l3_ram_a0 (
     .clk(clk),
@@ -475,34 +528,15 @@ module lookup_pipe
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage5_lookup <= 1'b0;
-      stage5_probe <= 1'b0;
-      stage5_bank_a <= 1'b0;
-      stage5_bank_b <= 1'b0;
-    end else begin
-      stage5_lookup <= stage4_lookup;
-      stage5_probe <= stage4_probe;
-      stage5_bank_a <= l3_enable_a;
-      stage5_bank_b <= l3_enable_b;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage5_empty <= stage4_empty;
-    stage5_key <= stage4_key;
-    stage5_offset <= stage4_offset;
-    stage5_tag <= stage4_tag;
-    stage5_l3_addr <= l3_addr;
-  end
-
-  // L3 row register behind the bank select
-  always_ff @(posedge clk) begin
-    if (reset) begin
       stage6_lookup <= 1'b0;
       stage6_probe <= 1'b0;
+      stage6_bank_a <= 1'b0;
+      stage6_bank_b <= 1'b0;
     end else begin
       stage6_lookup <= stage5_lookup;
       stage6_probe <= stage5_probe;
+      stage6_bank_a <= l3_enable_a;
+      stage6_bank_b <= l3_enable_b;
     end
   end
 
@@ -511,16 +545,10 @@ module lookup_pipe
     stage6_key <= stage5_key;
     stage6_offset <= stage5_offset;
     stage6_tag <= stage5_tag;
-    stage6_l3_addr <= stage5_l3_addr;
-    stage6_row <= ({ROW_W{stage5_bank_a}} & {l3_read_a1, l3_read_a0}) | ({ROW_W{stage5_bank_b}} & {l3_read_b1, l3_read_b0});
+    stage6_l3_addr <= l3_addr;
   end
 
-  // L3 compare and leaf pointer register
-  assign l3_select = child_select(stage6_row, stage6_key);
-  assign tap_l3_addr = stage6_l3_addr;
-  assign tap_l3_row = stage6_row;
-  assign tap_l3_idx = child_index(l3_select);
-
+  // L3 row register behind the bank select
   always_ff @(posedge clk) begin
     if (reset) begin
       stage7_lookup <= 1'b0;
@@ -536,19 +564,46 @@ module lookup_pipe
     stage7_key <= stage6_key;
     stage7_offset <= stage6_offset;
     stage7_tag <= stage6_tag;
-    stage7_leaf_ptr <= child_pointer(stage6_row, l3_select);
+    stage7_l3_addr <= stage6_l3_addr;
+    stage7_row <= ({ROW_W{stage6_bank_a}} & {l3_read_a1, l3_read_a0}) | ({ROW_W{stage6_bank_b}} & {l3_read_b1, l3_read_b0});
+  end
+
+  // L3 compare into the leaf pointer register
+  assign l3_select = child_select(stage7_row, stage7_key);
+  assign tap_l3_addr = stage7_l3_addr;
+  assign tap_l3_row = stage7_row;
+  assign tap_l3_idx = child_index(l3_select);
+
+  // A slot without a lookup or probe takes the engine's leaf address into the pointer register, so that no
+  // select stands between the register and the twelve banks. The engine holds acc_addr for the whole access.
+  assign leaf_pointer = (stage7_lookup || stage7_probe) ? child_pointer(stage7_row, l3_select) : acc_addr;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage8_lookup <= 1'b0;
+      stage8_probe <= 1'b0;
+    end else begin
+      stage8_lookup <= stage7_lookup;
+      stage8_probe <= stage7_probe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage8_empty <= stage7_empty;
+    stage8_key <= stage7_key;
+    stage8_offset <= stage7_offset;
+    stage8_tag <= stage7_tag;
+    stage8_leaf_addr <= leaf_pointer;
+    for (int k = 0; k < LEAF_BANKS; k++)
+      stage8_leaf_bank[k] <= leaf_pointer[LEAF_ADDR_W-1 -: BANK_W] == BANK_W'(k);
   end
 
   // leaf address and bank enables
-  assign lookup_leaf_access = (stage7_lookup || stage7_probe) && !stage7_empty;
+  assign lookup_leaf_access = (stage8_lookup || stage8_probe) && !stage8_empty;
   assign leaf_access = eng_leaf_sel || lookup_leaf_access;
   assign leaf_write = eng_leaf_sel && acc_kind == ACC_WRITE;
-  assign leaf_addr = eng_leaf_sel ? acc_addr : stage7_leaf_ptr;
-
-  always_comb begin
-    for (int k = 0; k < LEAF_BANKS; k++)
-      leaf_enable[k] = leaf_access && leaf_addr[LEAF_ADDR_W-1 -: BANK_W] == BANK_W'(k);
-  end
+  assign leaf_addr = stage8_leaf_addr;
+  assign leaf_enable = {LEAF_BANKS{leaf_access}} & stage8_leaf_bank;
 
   sram_256x128 leaf_ram_0 (
     .clk(clk),
@@ -672,34 +727,12 @@ module lookup_pipe
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage8_lookup <= 1'b0;
-      stage8_bank <= '0;
-    end else begin
-      stage8_lookup <= stage7_lookup;
-      stage8_bank <= leaf_enable;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage8_empty <= stage7_empty;
-    stage8_key <= stage7_key;
-    stage8_offset <= stage7_offset;
-    stage8_tag <= stage7_tag;
-    stage8_leaf_addr <= leaf_addr;
-  end
-
-  // leaf entry register behind the bank mux
-  always_comb begin
-    leaf_entry = '0;
-    for (int k = 0; k < LEAF_BANKS; k++)
-      leaf_entry = leaf_entry | ({LEAF_W{stage8_bank[k]}} & leaf_read[k]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset)
       stage9_lookup <= 1'b0;
-    else
+      stage9_bank <= '0;
+    end else begin
       stage9_lookup <= stage8_lookup;
+      stage9_bank <= leaf_enable;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -707,24 +740,15 @@ module lookup_pipe
     stage9_key <= stage8_key;
     stage9_offset <= stage8_offset;
     stage9_tag <= stage8_tag;
-    stage9_leaf_addr <= stage8_leaf_addr;
-    stage9_entry <= leaf_entry;
+    stage9_leaf_addr <= leaf_addr;
   end
 
-  assign tap_leaf_addr = stage9_leaf_addr;
-  assign tap_leaf_entry = stage9_entry;
-
-  // bound check and result register
-  leaf_check check (
-    .key(stage9_key),
-    .offset(stage9_offset),
-    .entry(stage9_entry[ENTRY_USED_W-1:0]),
-    .empty(stage9_empty),
-    .fault(check_fault),
-    .node(check_node),
-    .addr(check_addr),
-    .perm(check_perm)
-  );
+  // leaf entry register behind the bank mux
+  always_comb begin
+    leaf_entry = '0;
+    for (int k = 0; k < LEAF_BANKS; k++)
+      leaf_entry = leaf_entry | ({LEAF_W{stage9_bank[k]}} & leaf_read[k]);
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -734,7 +758,38 @@ module lookup_pipe
   end
 
   always_ff @(posedge clk) begin
-    stage10_response <= {stage9_tag, check_fault, check_node, check_addr, check_perm};
+    stage10_empty <= stage9_empty;
+    stage10_key <= stage9_key;
+    stage10_offset <= stage9_offset;
+    stage10_tag <= stage9_tag;
+    stage10_leaf_addr <= stage9_leaf_addr;
+    stage10_entry <= leaf_entry;
+  end
+
+  assign tap_leaf_addr = stage10_leaf_addr;
+  assign tap_leaf_entry = stage10_entry;
+
+  // bound check and result register
+  leaf_check check (
+    .key(stage10_key),
+    .offset(stage10_offset),
+    .entry(stage10_entry[ENTRY_USED_W-1:0]),
+    .empty(stage10_empty),
+    .fault(check_fault),
+    .node(check_node),
+    .addr(check_addr),
+    .perm(check_perm)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      stage11_lookup <= 1'b0;
+    else
+      stage11_lookup <= stage10_lookup;
+  end
+
+  always_ff @(posedge clk) begin
+    stage11_response <= {stage10_tag, check_fault, check_node, check_addr, check_perm};
   end
 
   // response queue
@@ -744,9 +799,9 @@ module lookup_pipe
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
-    .push(stage10_lookup),
-    .push_data(stage10_response),
-    .head_valid(lk_rsp_valid),
+    .push(stage11_lookup),
+    .push_data(stage11_response),
+    .head_valid(head_valid),
     .head_data(head_response),
     .pop(lk_rsp_ready)
   );

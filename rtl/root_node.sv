@@ -34,7 +34,7 @@ module root_node
   logic [ROOT_COUNT_W-1:0] count_next;
 
   logic [ROOT_KEYS-1:0]     separator_valid;
-  logic [ROOT_KEYS-1:0]     at_or_above;
+  logic [ROOT_KEYS-1:0]     above;
   logic [ROOT_CHILDREN-1:0] select;
   logic [ROOT_CHILDREN-1:0] tap_select;
 
@@ -46,36 +46,20 @@ module root_node
   logic key_write;
   logic key_clk;
 
-  // Compare through a prefix tree of greater and equal terms, which maps shallower than the carry chain
-  // that synthesis infers for >=.
-  function automatic logic at_least(input logic [KEY_W-1:0] value, input logic [KEY_W-1:0] bound);
-    logic [KEY_W-1:0] greater;
-    logic [KEY_W-1:0] equal;
-    greater = value & ~bound;
-    equal = value ~^ bound;
-    for (int span = 1; span < KEY_W; span = span * 2) begin
-      for (int i = 0; i + span < KEY_W; i = i + 2 * span) begin
-        greater[i] = greater[i + span] | (equal[i + span] & greater[i]);
-        equal[i] = equal[i + span] & equal[i];
-      end
-    end
-    return greater[0] | equal[0];
-  endfunction
-
   // compare against every separator at once
   always_comb begin
     for (int i = 0; i < ROOT_KEYS; i++) begin
       separator_valid[i] = count > ROOT_COUNT_W'(i + 1);
-      at_or_above[i] = separator_valid[i] && at_least(key, separators[i]);
+      above[i] = separator_valid[i] && at_least(key, separators[i]);
     end
   end
 
   // thermometer to one-hot child select
   always_comb begin
-    select[0] = !at_or_above[0];
+    select[0] = !above[0];
     for (int j = 1; j < ROOT_KEYS; j++)
-      select[j] = at_or_above[j - 1] && !at_or_above[j];
-    select[ROOT_CHILDREN - 1] = at_or_above[ROOT_KEYS - 1];
+      select[j] = above[j - 1] && !above[j];
+    select[ROOT_CHILDREN - 1] = above[ROOT_KEYS - 1];
   end
 
   // child pointer for the L1 address
@@ -88,9 +72,9 @@ module root_node
   assign empty = count == '0;
 
   // probe taps
-  // The taps are decoded from the select registered at EDGE_L1, one cycle after the compare, to keep their
-  // ninety or so loads per select bit off the L1 address path. The root cannot change in that cycle, because the
-  // probe is the only engine access in flight.
+  // The taps are decoded from the select registered at EDGE_L1 to keep their ninety or so loads per select bit
+  // off the L1 address path. The root cannot change in that cycle, because the probe is the only engine access in
+  // flight.
   always_ff @(posedge clk) begin
     tap_select <= select;
   end

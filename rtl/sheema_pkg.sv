@@ -59,14 +59,47 @@ package sheema_pkg;
   localparam int EDGE_L1ROW = 2;
   localparam int EDGE_L2 = 3;
   localparam int EDGE_L2ROW = 4;
-  localparam int EDGE_L3 = 5;
-  localparam int EDGE_L3ROW = 6;
-  localparam int EDGE_LPTR = 7;
-  localparam int EDGE_LEAF = 8;
-  localparam int EDGE_LEAFROW = 9;
-  localparam int EDGE_RESULT = 10;
-  localparam int EDGE_QUEUE = 11;
+  localparam int EDGE_L3 = 6;
+  localparam int EDGE_L3ROW = 7;
+  localparam int EDGE_LPTR = 8;
+  localparam int EDGE_LEAF = 9;
+  localparam int EDGE_LEAFROW = 10;
+  localparam int EDGE_RESULT = 11;
+  localparam int EDGE_QUEUE = 12;
   localparam int RSP_QUEUE_DEPTH = 16;
+
+  // key compare
+  // The compare is written as a tree of greater and equal terms over groups of four, because a plain >= maps
+  // as a ripple of about eight complex gates.
+  function automatic logic [1:0] compare_terms(input logic [KEY_W-1:0] value, input logic [KEY_W-1:0] bound);
+    logic [KEY_W-1:0] greater;
+    logic [KEY_W-1:0] equal;
+    logic             group_greater;
+    logic             group_equal;
+    greater = value & ~bound;
+    equal = value ~^ bound;
+    for (int span = 1; span < KEY_W; span = span * 4) begin
+      for (int low = 0; low < KEY_W; low = low + 4 * span) begin
+        group_greater = 1'b0;
+        group_equal = 1'b1;
+        for (int part = 3; part >= 0; part--) begin
+          if (low + part * span < KEY_W) begin
+            group_greater = group_greater | (group_equal & greater[low + part * span]);
+            group_equal = group_equal & equal[low + part * span];
+          end
+        end
+        greater[low] = group_greater;
+        equal[low] = group_equal;
+      end
+    end
+    return {greater[0], equal[0]};
+  endfunction
+
+  function automatic logic at_least(input logic [KEY_W-1:0] value, input logic [KEY_W-1:0] bound);
+    logic [1:0] terms;
+    terms = compare_terms(value, bound);
+    return terms[1] | terms[0];
+  endfunction
 
   // update opcodes
   localparam logic [OPCODE_W-1:0] OP_INSERT = 4'h1;
