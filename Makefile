@@ -8,6 +8,8 @@ include flow/pnr.mk
 include model/murphi.mk
 include tb/bench.mk
 include flow/checks.mk
+include flow/backend.mk
+include flow/ci.mk
 
 help:
 	@echo "make bench      testbench runs on the RTL (Verilator)"

@@ -54,7 +54,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -66,7 +66,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=ring",
+      "+test=ring_collisions",
       "+test=descending",
       "+test=random +seed=11"
     ]
@@ -79,7 +79,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.mk",
     "sdc": [
       "constraints/func.sdc"
     ]

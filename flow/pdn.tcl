@@ -1,0 +1,120 @@
+source flow/settings.tcl
+read_db $::env(IN_ODB)
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $::env(M6_STRAP_WIDTH) -pitch $::env(M6_STRAP_PITCH) -offset 1.0 \
+  -spacing [expr {$::env(M6_STRAP_PITCH) / 2 - $::env(M6_STRAP_WIDTH)}] -snap_to_grid
+
+# M7 straps of one net stand 156 tracks (9.984 um) apart and the two nets half that, so a strap of each net
+# lies within 1 um of every feed point of the 50 um plan along the whole strip.
+set m7_width 0.544
+set m7_pitch 9.984
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset 5.4 -starts_with POWER -snap_to_grid
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen puts the V6 cuts 34 nm apart and the deck asks for 45.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# macro grid
+# The macros take supply on M4 rails across their full width, so M5 straps over each one reach them.
+define_pdn_grid -name macros -macro -cells $macros -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 1.08 -pitch 2.4 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# M6 share of the straps
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_pitch [expr {round(0.064 * $dbu)}]
+set m6_half [expr {round(0.016 * $dbu) + round(0.032 * $dbu)}]
+set probe_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set blocked {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne $m6 || [$box xMin] > $probe_x || [$box xMax] < $probe_x} {
+        continue
+      }
+      lappend blocked [list [expr {[$box yMin] - $m6_half}] [expr {[$box yMax] + $m6_half}]]
+    }
+  }
+}
+set tracks 0
+set covered 0
+set track_offset [expr {round(0.016 * $dbu)}]
+for {set y [expr {[$core yMin] + $track_offset}]} {$y < [$core yMax]} {incr y $m6_pitch} {
+  incr tracks
+  foreach range $blocked {
+    if {$y > [lindex $range 0] && $y < [lindex $range 1]} {
+      incr covered
+      break
+    }
+  }
+}
+set share [expr {100.0 * $covered / $tracks}]
+file mkdir $::env(REPORT_DIR)
+set report [open $::env(REPORT_DIR)/pdn.txt w]
+puts $report [format "M6 tracks across the core %d, under straps %d (%.1f %%)" $tracks $covered $share]
+if {$share > 30.0} {
+  close $report
+  error "M6 straps take $share % of the M6 tracks"
+}
+
+# feed points
+# VDD is fed every 50 um from 25 um, VSS every 50 um from 50 um, each at a quarter and three quarters of the
+# core height, on the M7 strap of its net nearest the planned point.
+set m7 [[ord::get_db_tech] findLayer M7]
+set rows [list [expr {[$core yMin] + [$core dy] / 4}] [expr {[$core yMin] + 3 * [$core dy] / 4}]]
+set toml [open $::env(FEED_POINTS) w]
+puts $toml {[power]}
+foreach net {VDD VSS} start {25.0 50.0} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq $m7 && [$box getDY] > [$core dy] / 2} {
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set points {}
+  for {set target [expr {[$core xMin] + round($start * $dbu)}]} {$target < [$core xMax]} \
+      {incr target [expr {round(50.0 * $dbu)}]} {
+    set best [lindex $straps 0]
+    foreach x $straps {
+      if {abs($x - $target) < abs($best - $target)} {
+        set best $x
+      }
+    }
+    if {abs($best - $target) > round(1.0 * $dbu)} {
+      error "no $net M7 strap within 1 um of [expr {double($target) / $dbu}] um"
+    }
+    foreach y $rows {
+      lappend points [format {["M7", %.3f, %.3f]} [expr {double($best) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  puts $toml "sources.$net = \[[join $points {, }]\]"
+  puts $report "$net feed points [llength $points]"
+}
+close $toml
+close $report
+
+write_db $::env(OUT_ODB)

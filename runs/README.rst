@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is one run of ``make place`` on the flat netlist of ``make synth`` at that time,
+from the floorplan onwards. Runs place 1 to 3 had no timing repair in placement, and runs
+place 4 and 5 add ``repair_timing`` ahead of detailed placement. Timing is taken at the slow
+corner (SS, 0.63 V, 100 C) in the mode ``func``, with the 5 % derates of
+``constraints/func.sdc``, 10 % on the SRAMs, 27 ps of setup and 8 ps of hold uncertainty,
+placement parasitics and ideal clocks. Hold before the clock tree is given for completeness
+only. Overflow is the global router's total over M1 to M7 after detailed placement. The area
+is that of the placed standard cells and taps, without the macros. Every slack on a path into
+or out of an SRAM rests on its typical-only Liberty view and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - place 1
+     - 32,983 cells
+     - placement and global route
+     - -247.1
+     - -31,926
+     - -7.5
+     - 0
+     - not routed
+     - 5,569
+     - Placement timing of the first netlists
+   * - place 2
+     - 32,927 cells
+     - placement and global route
+     - -159.5
+     - -9,450
+     - -7.6
+     - 0
+     - not routed
+     - 5,534
+     - Placement timing of the first netlists
+   * - place 3
+     - 32,820 cells
+     - placement and global route
+     - -176.8
+     - -25,406
+     - -7.3
+     - 0
+     - not routed
+     - 5,539
+     - Floorplan, grid and scan of the first netlists; Placement timing of the first netlists
+   * - place 4
+     - 32,820 cells
+     - placement with timing repair, global route
+     - -12.5
+     - -110
+     - -7.3
+     - 0
+     - not routed
+     - 5,550
+     - Placement timing of the first netlists
+   * - place 5
+     - 32,841 cells
+     - placement with timing repair, global route
+     - -191.1
+     - -4,704
+     - -10.1
+     - 0
+     - not routed
+     - 5,439
+     - Placement timing of the first netlists

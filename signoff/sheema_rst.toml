@@ -1,0 +1,74 @@
+include = "signoff/sheema_rst.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/sheema_rst.v"
+odb = "build/pnr/final.odb"
+gds = "build/pnr/final.gds"
+
+[platform]
+lef = [
+  "build/platform/asap7_tech_m7.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+gds = [
+  "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
+  "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
+  "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds",
+]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops replace the plain flops after the floorplan and the chains are stitched by placement"
+
+[[allow]]
+what = "constant_output"
+names = ["upd_rsp_status[3]"]
+reason = "the status codes run from 0 to 5, so the top bit of the four-bit field is always low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously at the pins and each passes a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring.core.core_request"]
+reason = "request of the four-phase handshake from the ring node into the core registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring.core.core_ack"]
+reason = "acknowledge of the four-phase handshake from the core registers back to the ring node"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.core.core_write", "ring.core.core_index", "ring.core.core_wdata"]
+reason = "the request fields come from the ring node's message buffer, which holds them while core_request is high, and the core captures them after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.core.core_error", "ring.core.core_rdata"]
+reason = "the core registers hold the reply while core_ack is high, and the ring node loads it after the synchronized acknowledge"
