@@ -74,3 +74,13 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - not routed
      - 5,439
      - Placement timing of the first netlists
+   * - place 6
+     - 34,757 cells
+     - placement with timing repair, global route
+     - -17.4
+     - -282
+     - -7.4
+     - 0
+     - not routed
+     - 5,465
+     - Placement after the pipeline timing changes

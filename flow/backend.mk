@@ -1,0 +1,26 @@
+include flow/settings.mk
+
+cts: $(PNR_DIR)/7_cts.odb
+
+route: $(PNR_DIR)/9_route.odb
+
+final: $(PNR_DIR)/10_final.gds
+
+$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_place.odb flow/cts.tcl $(SDC_FUNC)
+	$(call run_stage,IN_ODB=$< OUT_ODB=$@ REPORT_DIR=$(PNR_REPORTS) SDC_FILE=$(SDC_FUNC) \
+	  $(OPENROAD) -no_splash -exit flow/cts.tcl,7_cts)
+
+$(PNR_DIR)/8_grt.odb: $(PNR_DIR)/7_cts.odb flow/route.tcl $(SDC_FUNC)
+	$(call run_stage,IN_ODB=$< OUT_ODB=$@ REPORT_DIR=$(PNR_REPORTS) SDC_FILE=$(SDC_FUNC) ROUTE_STEP=global \
+	  $(OPENROAD) -no_splash -exit flow/route.tcl,8_grt)
+
+$(PNR_DIR)/9_route.odb: $(PNR_DIR)/8_grt.odb flow/route.tcl
+	$(call run_stage,IN_ODB=$< OUT_ODB=$@ REPORT_DIR=$(PNR_REPORTS) SDC_FILE=$(SDC_FUNC) ROUTE_STEP=detail \
+	  $(OPENROAD) -no_splash -exit flow/route.tcl,9_route)
+
+$(PNR_DIR)/10_final.odb $(PNR_DIR)/10_final.gds &: $(PNR_DIR)/9_route.odb flow/finish.tcl $(PLATFORM_FILES)
+	$(call run_stage,IN_ODB=$< OUT_ODB=$(PNR_DIR)/10_final.odb OUT_DEF=$(PNR_DIR)/10_final.def \
+	  OUT_GDS=$(PNR_DIR)/10_final.gds OUT_SPEF=$(PNR_DIR)/10_final.spef REPORT_DIR=$(PNR_REPORTS) \
+	  SDC_FILE=$(SDC_FUNC) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/finish.tcl,10_final)
+
+.PHONY: cts route final

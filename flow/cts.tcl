@@ -1,0 +1,336 @@
+source flow/settings.tcl
+set_thread_count 6
+read_db $::env(IN_ODB)
+
+# slow and fast corners
+define_corners slow fast
+foreach lib [concat [dict get $cell_libs SS] $macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat [dict get $cell_libs FF] $macro_libs] {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 0
+read_sdc $::env(SDC_FILE)
+source $rc_tcl
+
+# The platform estimates clock wires at 51 ohm/um, but the tree runs on M5 and above at 19 ohm/um or less.
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clock_net [$block findNet clk]
+
+# clock gates
+# The wrapper's ICGx1 takes 170 ps at SS to drive an SRAM clock pin (25 fF) and sets the depth of the gated
+# branches, so every clock gate is swapped to ICGx4 before the tree is built.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# macro clock gates
+# Each SRAM clock pin sits behind its own clock gate. The gates leave the tree while it is built, so the tree
+# builder does not balance them with the flops, and are hung on the finished tree further up.
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  lappend macro_gates [list $inst $gate]
+  [$gate findITerm CLK] disconnect
+}
+puts "macro clock gates detached: [llength $macro_gates]"
+
+# channels between facing pin edges
+set macro_boxes {}
+foreach pair $macro_gates {
+  set macro [lindex $pair 0]
+  set box [$macro getBBox]
+  lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
+  lappend macro_boxes [list [$box xMin] [$box xMax] $pin_y]
+}
+set macro_boxes [lsort -integer -index 0 $macro_boxes]
+set channels {}
+set west_edge [$core xMin]
+set west_pin {}
+foreach box $macro_boxes {
+  lassign $box x0 x1 pin_y
+  if {$x0 - $west_edge > 5 * $dbu} {
+    lappend channels [list $west_edge $x0 [expr {$west_pin eq {} ? $pin_y : ($west_pin + $pin_y) / 2}]]
+  }
+  set west_edge [expr {max($west_edge, $x1)}]
+  set west_pin $pin_y
+}
+
+# one tap buffer per channel
+# A tap sits in the middle of its channel at the height of the SRAM clock pins, where the macro clock gates are
+# placed. It takes every flop and clock gate whose x lies nearer its channel than any other, the bands above and
+# below the macros included.
+set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set taps {}
+foreach channel $channels {
+  lassign $channel x0 x1 y
+  set index [llength $taps]
+  set x [expr {($x0 + $x1) / 2}]
+  set tap [odb::dbInst_create $block $tap_master clock_tap_$index]
+  $tap setLocation [expr {$x - [$tap_master getWidth] / 2}] [expr {$y - [$tap_master getHeight] / 2}]
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block clk_tap_$index]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $clock_net
+  [$tap findITerm Y] connect $tap_net
+  lappend taps [list $x $tap_net]
+}
+set moved 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match clock_tap_* [$inst getName]] || ![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set x [lindex [$iterm getAvgXY] 1]
+  set nearest [lindex $taps 0]
+  foreach tap $taps {
+    if {abs([lindex $tap 0] - $x) < abs([lindex $nearest 0] - $x)} {
+      set nearest $tap
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $nearest 1]
+  incr moved
+}
+puts "clock taps [llength $taps], sinks moved $moved"
+
+# clock tree
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels -dont_use_dummy_load
+repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock tree walks
+proc clock_buffers {net stop_pattern} {
+  set drivers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [string match $stop_pattern [$inst getName]] ||
+          ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      lappend drivers $output
+      lappend pending [$output getNet]
+    }
+  }
+  return $drivers
+}
+
+proc register_arrivals {net} {
+  set arrivals {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm getIoType] ne "INPUT" || [$master isBlock]} {
+        continue
+      }
+      if {[string match BUF* [$master getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* [$master getName]]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend arrivals [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      }
+    }
+  }
+  return $arrivals
+}
+
+# tap balance
+# The tree builder leaves the taps' mean register arrivals up to 80 ps apart at SS. Each round puts one delay
+# buffer ahead of every tap whose registers come more than 12 ps before those of the latest tap. The parasitics
+# are estimated afresh every round, because the estimate does not follow edits made through the database.
+set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set balance_tolerance 12.0
+set delays [lrepeat [llength $taps] 0]
+for {set round 0} {$round < 10} {incr round} {
+  estimate_parasitics -placement
+  set means {}
+  foreach tap $taps {
+    set arrivals [register_arrivals [lindex $tap 1]]
+    if {[llength $arrivals]} {
+      lappend means [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    } else {
+      lappend means {}
+    }
+  }
+  if {$round == 0} {
+    set means_before $means
+  }
+  set latest [tcl::mathfunc::max {*}[lsearch -all -inline -not -exact $means {}]]
+  set early 0
+  foreach tap $taps mean $means index [lsearch -all $taps *] {
+    if {$mean eq {} || $mean >= $latest - $balance_tolerance} {
+      continue
+    }
+    set tap_inst [[[lindex $tap 1] getFirstOutput] getInst]
+    set tap_input [$tap_inst findITerm A]
+    set count [lindex $delays $index]
+    set delay [odb::dbInst_create $block $delay_master [$tap_inst getName]_delay_$count]
+    $delay setLocation {*}[$tap_inst getLocation]
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block [[lindex $tap 1] getName]_delay_$count]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect [$tap_input getNet]
+    [$delay findITerm Y] connect $delay_net
+    $tap_input disconnect
+    $tap_input connect $delay_net
+    lset delays $index [incr count]
+    incr early
+  }
+  if {!$early} {
+    break
+  }
+}
+estimate_parasitics -placement
+set tap_report [open $report_dir/cts_taps.txt w]
+puts $tap_report [format "%-10s %8s %8s %10s %10s %8s" tap x_um sinks before_ps after_ps delays]
+foreach tap $taps before $means_before count $delays {
+  lassign $tap x tap_net
+  set arrivals [register_arrivals $tap_net]
+  if {[llength $arrivals]} {
+    set after [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+    set before [format %.1f $before]
+  } else {
+    set after -
+    set before -
+  }
+  puts $tap_report [format "%-10s %8.2f %8d %10s %10s %8d" [$tap_net getName] [expr {double($x) / $dbu}] \
+    [llength $arrivals] $before $after $count]
+}
+close $tap_report
+
+# macro clocks ahead of their registers
+# Each gate is hung on the tree net that brings its SRAM clock closest to 40 ps ahead of the mean clock of the
+# registers that drive the SRAM's inputs, which covers most of the SRAM's 50 ps input hold. The gate's own delay
+# is measured with the gate on the nearest tree driver, and only drivers within 40 um are tried, so that the new
+# branch stays short.
+set tree_drivers [clock_buffers $clock_net {}]
+set macro_advance 40.0
+set reach [expr {40 * $dbu}]
+foreach pair $macro_gates {
+  set gate_input [[lindex $pair 1] findITerm CLK]
+  lassign [$gate_input getAvgXY] found gate_x gate_y
+  set nearest {}
+  foreach driver $tree_drivers {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $gate_x) + abs($driver_y - $gate_y)}]
+    if {$nearest eq {} || $distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  $gate_input connect [$nearest getNet]
+}
+estimate_parasitics -placement
+set hookups {}
+foreach pair $macro_gates {
+  lassign $pair macro gate
+  set macro_name [$macro getName]
+  set register_arrivals {}
+  foreach pin [get_fanin -to [get_pins $macro_name/*_in*] -startpoints_only -flat] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+      lappend register_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+  set gate_input [$gate findITerm CLK]
+  set driver_pin [get_pins [[[[$gate_input getNet] getFirstOutput] getInst] getName]/Y]
+  set gate_delay [expr {[get_property [get_pins $macro_name/clk] arrival_max_rise] - \
+    [get_property $driver_pin arrival_max_rise]}]
+  set wanted [expr {$mean - $macro_advance - $gate_delay}]
+  lassign [$gate_input getAvgXY] found gate_x gate_y
+  set best {}
+  foreach driver $tree_drivers {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) > $reach} {
+      continue
+    }
+    set error [expr {abs([get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise] - $wanted)}]
+    if {$best eq {} || $error < $best_error} {
+      set best $driver
+      set best_error $error
+    }
+  }
+  if {$best eq {}} {
+    error "no clock tree driver within [expr {$reach / $dbu}] um of $macro_name"
+  }
+  $gate_input disconnect
+  $gate_input connect [$best getNet]
+  lappend hookups [list $macro_name $mean]
+}
+estimate_parasitics -placement
+set advance_report [open $report_dir/cts_macro_clocks.txt w]
+puts $advance_report [format "%-32s %12s %12s %10s" macro registers_ps macro_ps advance_ps]
+foreach hookup $hookups {
+  lassign $hookup macro_name mean
+  set arrival [get_property [get_pins $macro_name/clk] arrival_max_rise]
+  puts $advance_report [format "%-32s %12.1f %12.1f %10.1f" $macro_name $mean $arrival [expr {$mean - $arrival}]]
+}
+close $advance_report
+
+# constraints with the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# skew and insertion before repair
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_clock_skew -scenes $corner -digits 1
+  report_clock_latency -scenes $corner -digits 1
+}
+
+# timing repair
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# timing after the tree
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/cts_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/cts_hold.txt
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_clock_skew -scenes $corner -digits 1
+  report_clock_latency -scenes $corner -digits 1
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+write_db $::env(OUT_ODB)
