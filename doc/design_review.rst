@@ -29,7 +29,7 @@ stating the behaviour is enough.
      - Project models of both macros, in which a write replaces the word, read data is unknown after an
        edge with the enable low, and an unknown control with the enable high corrupts the array. They
        serve all simulations and are the macro models for sign-off.
-     - ``test=r1_split_rewrite``, and the four-state reset simulation, which loads the models
+     - ``test=r1_r2_r3_merge_vectors`` (split_rewrite.vec), and the four-state reset simulation, which loads the models
    * - R2
      - With one range [0x1000, 0x1FFF], a lookup of key 0x0800 descends through child 0 to that entry,
        and with only key <= limit tested it hits with remote granule base - 0x800. The probe also takes
@@ -37,7 +37,7 @@ stating the behaviour is enough.
      - high
      - A hit needs base <= key <= limit, the lower test taken from the borrow of key - base. The probe
        treats an entry above the key as no predecessor.
-     - ``test=r2_below_base``
+     - ``test=r1_r2_r3_merge_vectors`` (below_base.vec) and ``test=commands_r2``
    * - R3
      - An L3 split leaves the L2 separator 0x40 over node Y. Deleting base 0x40 makes Y start at 0x50.
        An insert of [0x38, 0x48] is then refused as overlap against the stale separator, and if it were
@@ -47,7 +47,7 @@ stating the behaviour is enough.
        subtree raises the bounding separator, in the deepest ancestor whose index is above zero, in any
        order. The probe returns a valid flag with the next separator, so a limit of 0xFFFFFFFF passes
        when there is none.
-     - ``test=r3_separator_raise``, and the reference model, which checks the invariant after each
+     - ``test=r1_r2_r3_merge_vectors`` (separator_raise.vec), and the reference model, which checks the invariant after each
        command. The run adds two ranges to the left node, because the merge rule would otherwise
        combine the two L3 nodes of this case and no raise would take place.
    * - R4
@@ -58,7 +58,7 @@ stating the behaviour is enough.
      - A 6 and 1 split for an append after the rightmost child, a merge on delete when two siblings fit
        in one row, 31 root keys, and the four capacities measured by the reference model and stated
        in the specification.
-     - the capacity runs of the reference model, and ``test=r4_full``
+     - the capacity runs of the reference model, and ``test=r4_full_ascending``
    * - R5
      - Sign-off adds 2.5 mW per ``fakeram_256x128`` and 3 mW for ``fakeram7_64x256`` to their Liberty
        power, which charges 1.345 pJ per clock edge (3.1 mW a macro at 909 ps). A 50 um tile over the
@@ -94,21 +94,21 @@ stating the behaviour is enough.
      - high
      - When the entry reached on the leftmost path has a base above the key, its base is the next base,
        and the insert is refused as overlap.
-     - ``test=r2_below_base``
+     - ``test=r1_r2_r3_merge_vectors`` (below_base.vec) and ``test=commands_r2``
    * - S1
      - The ring port had no ready. A forwarded message that meets this node's reply at ``ring_out`` is
        lost, and so is a message that arrives during a ring reset.
      - high
      - ``ring_in_ready`` and ``ring_out_ready`` added. Ready is low in ring reset, the node holds its
        reply until ``ring_out`` is free, and the master accepts all replies.
-     - ``test=ring`` (collisions with ``ring_out_ready`` low), and the Murphi message model
+     - ``test=ring_collisions`` (collisions with ``ring_out_ready`` low), and the Murphi message model
    * - S2
      - An insert of [0x100, 0x050] was done. A later insert of [0x100, 0x200] found it as predecessor,
        with a limit below 0x100, and was done too, leaving two entries with one base.
      - high
      - An insert with limit below base is refused as bad range (5). The test comes before the overlap
        test, and nothing is written.
-     - ``test=commands``
+     - ``test=commands_r2``
    * - S3
      - Whether a delete merges a node with its left or its right sibling decides the shape of the tree,
        and with it whether a later insert returns full or done. The plan left the choice open, so the
@@ -117,7 +117,7 @@ stating the behaviour is enough.
      - A merge tries the left sibling when there is one and otherwise the right one. A split keeps three
        children in the left part, or six and one for an append at the right end of a level. The rule is
        stated for each level in the specification.
-     - ``test=merge_choice``
+     - ``test=r1_r2_r3_merge_vectors`` (merge_choice.vec)
    * - C1
      - The plan asserts the resets asynchronously, but the synchronizer and the flops behind it are all
        reset synchronously. At power-up, with ``rst_n`` low while ``clk`` is stopped and released before
@@ -126,7 +126,7 @@ stating the behaviour is enough.
      - medium
      - The minimum reset lengths hold with both clocks running, and both resets are applied at
        power-up with both clocks running.
-     - the four-state reset simulation, and ``test=reset_core`` and ``test=reset_ring`` at the minimum
+     - the four-state reset simulation, and ``test=core_reset`` and ``test=ring_reset`` at the minimum
        length from a random start
    * - C2
      - ``lk_req_ready``, ``upd_req_ready`` and ``ring_in_ready`` are registers cleared by the
@@ -137,7 +137,7 @@ stating the behaviour is enough.
      - medium
      - Each ready output is gated by the synchronized reset of its domain. Transfers at S and S+1 take
        place before the reset and are discarded, as the interface specification states.
-     - ``test=reset_core``, ``test=reset_ring`` and ``test=reset_both``, with the reset start swept
+     - ``test=core_reset``, ``test=ring_reset`` and ``test=both_resets``, with the reset start swept
        over a whole transfer
    * - C3
      - A core reset that clears the core side of the register handshake while the ring's request is high
@@ -148,7 +148,7 @@ stating the behaviour is enough.
      - The core side of the handshake has no reset. It answers a request taken during a core reset with
        the error bit and data zero, holds acknowledge and data until the ring drops its request, and is
        idle after that.
-     - ``test=ring`` (core reset in each cycle of a core access), and the Murphi message model, which
+     - ``test=ring_collisions`` (core reset in each cycle of a core access), and the Murphi message model, which
        shows the failing case when the core side is reset
    * - C4
      - A read of LOOKUPS has been acknowledged when a ring reset clears the node. If the next request, a
@@ -159,7 +159,7 @@ stating the behaviour is enough.
      - medium
      - The node raises a core request only while its synchronized acknowledge is low, and the ring reset
        lasts at least 40 ns, which covers the return of the core side to idle.
-     - ``test=reset_ring`` (ring reset at the minimum length in each cycle of a core access), and the
+     - ``test=ring_reset`` (ring reset at the minimum length in each cycle of a core access), and the
        Murphi message model
    * - C5
      - A ring reset during a CONTROL write clears the node after the core side has taken the write.
@@ -169,7 +169,7 @@ stating the behaviour is enough.
      - low
      - None in logic, because the master has lost the reply either way. The interface specification
        states the outcome, and software rewrites CONTROL after a ring reset.
-     - ``test=reset_ring`` (ring and core reset during a CONTROL write), and the Murphi message model
+     - ``test=ring_reset`` (ring and core reset during a CONTROL write), and the Murphi message model
    * - C6
      - The clock gates take ``scan_en`` as test enable. During shift each macro is clocked with shift data
        on its controls, and afterwards the root count holds shift data. Lookups after a scan test return
@@ -177,20 +177,18 @@ stating the behaviour is enough.
      - low
      - None in logic. The specification requires ``rst_n`` after a scan test, and a core reset empties
        the table without clearing the macros.
-     - ``test=reset_core`` from a random start
+     - ``test=core_reset`` from a random start
    * - P1
-     - The first placement missed 909 ps on the root compare into the L1 address and on the L2 compare
-       into the four L3 macros. The root compares move into the request cycle, with the pointer select
-       in the next cycle. A lookup in the slot right after a root insert at position p then combines
-       compares against the old separators with the new pointers. If its old index is p or more it
-       takes the pointer one place to the left of its child and faults in a live range, which neither
-       the table before nor the table after the insert gives.
+     - The first placement missed 909 ps at SS by 160 ps on the root compare into the L1 address and
+       by 113 ps on the L2 compare into the four L3 macros, which span about 100 um. Compares mapped
+       as ripple chains, and the L3 address crossed two channels in the compare cycle.
      - high
-     - The slot after each root operation is kept empty, with neither a lookup nor a probe in it, and
-       the fence asserts this. The L3 address gets a transport register from the spare cycle, and the
-       latency without contention becomes 13 cycles, at the limit.
-     - ``test=update_race`` (lookups in each cycle during splits that reach the root), the fence
-       assertion, and ``test=workload`` for the latency
+     - The L3 address gets a transport register from the spare cycle, so the latency without
+       contention becomes 13 cycles, at the limit. Every key compare is a tree over 4-bit groups. A
+       root compare ahead of the request register was tried, needed an empty slot after each root
+       write, and left too little of the cycle after the input budget, so it was dropped.
+     - placement run 6 in ``runs/`` (-17.4 ps after repair), ``test=workload`` for the latency, and
+       ``test=fence_split_merge``
 
 The first review also found that the plan placed the macro pins on a short edge. They lie on the
 84 um and 46.8 um edges, and the plan was corrected. It worked the cascaded split's write order, the
@@ -201,4 +199,4 @@ without finding a fault.
 After the first review the fence lost the drain counter of the first plan. An engine access uses the
 cycle in which its slot passes its level, and slots do not overtake. A lookup therefore sees the writes
 of older slots and none of younger ones. The Murphi pipeline model finds no error without the drain,
-and ``test=update_race`` covers the change.
+and ``test=fence_split_merge`` covers the change.

@@ -261,8 +261,8 @@ one request is accepted at each edge.
 Each access of the update engine takes one lookup slot, the first cycle without a request handshake.
 When a request is accepted in the cycle in which an access is waiting, ``lk_req_ready`` is held low for
 the next cycle to make room. An access thus waits at most two cycles for its slot, and lookups cannot
-starve the updates. A root operation also keeps the slot after its own empty, and ``lk_req_ready`` is
-then low for one more cycle.
+starve the updates. A probe waits for a cycle in which ``lk_req_ready`` is already low, so a probe
+holds ``lk_req_ready`` low for one cycle even when no request is offered.
 
 Update channel
 ==============

@@ -139,9 +139,11 @@ The response handshake can take place at edge 13 at the earliest, and the latenc
 13 cycles, which is the limit. The plan had 12 cycles and one spare, and the spare cycle now carries the
 L3 address from the L2 channel to the four L3 macros, which placed timing showed to be needed.
 
-The incoming key is compared with the 31 root separators in the request cycle, and the compare results
-are registered with the request. The cycle that ends at edge 1 then holds only the one-hot code, the
-pointer select and the address mux.
+The root compares the registered key with its 31 separators at once in the cycle that ends at edge 1.
+Each compare is a tree over 4-bit groups of greater and equal terms, and the thermometer code of the
+results selects the child pointer through a one-hot AND-OR mux. Moving the compares ahead of the
+request register was tried and dropped, because the key arrives at 40% of the period and fans out to
+31 comparators, which left too little of the cycle (placement run 5 in ``runs/``).
 
 Each slot carries a lookup flag, a probe flag and an empty flag down the pipeline. A slot that enters the
 root compare while the root count is zero is marked empty. It enables no SRAM and returns a fault. At
@@ -151,9 +153,10 @@ L3 only the bank named by pointer bit 8 is enabled, and in the leaf group only t
 Leaf check
 ----------
 
-The leaf check runs in the cycle that ends at edge 10. It forms ``key - base`` once. The borrow of that
-difference is the test key < base, and the sum of the difference and the remote base, taken modulo
-2^32, is the remote granule. A hit needs a slot that is not empty, no borrow and key <= limit. The result
+The leaf check runs in the cycle that ends at edge 11. It forms the remote granule
+``remote_base + key - base`` modulo 2^32 as one carry-save sum with a single carry-propagate adder,
+and tests base <= key and key <= limit with two compares beside it. A hit needs a slot that is not
+empty and both bounds met. The result
 register holds the tag, the fault bit and, on a hit, the remote node, the remote address and the
 permissions. On a fault these fields are zero.
 
@@ -383,7 +386,7 @@ read/write  L1     1                                    2 to 3
 read/write  L2     3                                    4 to 5
 read/write  L3     6                                    7 to 8
 read/write  leaf   9                                    10 to 11
-probe       all    compare before 0, then 1, 3, 6, 9    1 to 2 (root), 2 to 3,
+probe       all    0 to 1, then 1, 3, 6, 9              1 to 2 (root), 2 to 3,
                                                         4 to 5, 7 to 8, 10 to 11
 ==========  =====  ===================================  ===========================
 
@@ -391,10 +394,9 @@ A write or root op completes in the cycle of its access. A read completes in the
 is on the tap, and a probe in the cycle of its leaf entry. The engine starts the next access only after
 the current one has completed.
 
-The slot after each root op is kept empty, with neither a lookup nor a probe in it. Its root compares
-are made in the request cycle, before the root write lands at edge 1 of the root op slot, while its
-pointer select runs after the write. A lookup in that slot would combine compares against the old
-separators with the new pointers. The fence asserts that no lookup or probe is loaded in that slot.
+A probe takes only a slot in which ``lk_req_ready`` is already low, so that the request register's
+choice between the port key and the probe key follows a register. With an idle port this costs the
+probe one cycle.
 
 Slots do not overtake each other, and an engine access is made in the cycle in which its slot passes
 its level. A lookup thus sees, at each level, the engine accesses of older slots and none of younger
@@ -945,27 +947,27 @@ written. The others were found on copies of the models with one of the points ab
    * - A ring reset drops a CONTROL write that the core has captured, and a core reset starts and ends
        before the core performs it. CONTROL holds the written value after the core reset, and no reply
        is sent.
-     - ``test=reset_ring``: ring and core reset during a CONTROL write. CONTROL then reads zero or the
+     - ``test=ring_reset``: ring and core reset during a CONTROL write. CONTROL then reads zero or the
        written value, and a write of zero clears it.
    * - A ring reset shorter than the minimum drops the request before the core sees it fall. The core
        captures the next message in the buffer as a core access, or the old acknowledge answers the
        next request with the old data.
-     - ``test=reset_ring``: ring reset at the minimum length started in each ``clk`` cycle of a core
+     - ``test=ring_reset``: ring reset at the minimum length started in each ``clk`` cycle of a core
        access, then a read of another core register in the first cycle. The reply carries the new
        register, and CONTROL does not change.
    * - A request raised before the acknowledge of the previous one has fallen takes that acknowledge
        as its reply.
-     - ``test=ring``: back-to-back reads of different core registers with ``ring_out_ready`` random.
+     - ``test=ring_collisions``: back-to-back reads of different core registers with ``ring_out_ready`` random.
    * - A core reset that clears the core side drops the acknowledge after the node has seen it. The
        node takes data that the core no longer holds, and the core performs the request again.
-     - ``test=ring``: core reset at the minimum and at a long length started in each ``clk`` cycle of a
+     - ``test=ring_collisions``: core reset at the minimum and at a long length started in each ``clk`` cycle of a
        core access. There is one reply, and CONTROL agrees with its error bit.
    * - Rewritten rows written before the new siblings: after inserts of 2 and 3, an insert of 1 splits
        their node, and a lookup of 2 during it misses a stored range.
-     - ``test=update_race``, with a lookup offered in each cycle during the update.
+     - ``test=fence_split_merge``, with a lookup offered in each cycle during the update.
    * - Rows freed before the unlinking write, or engine writes made outside their slot: a lookup during
        the delete of the last range reaches the freed entry and reads its free-list link as a range.
-     - ``test=update_race``
+     - ``test=fence_split_merge``
    * - ``lk_req_ready`` not lowered by ``slot_hold``: with a request in each cycle the engine gets no
        slot.
-     - ``test=update_race`` and ``test=workload``, with a request offered in each cycle while updates run
+     - ``test=fence_split_merge`` and ``test=workload``, with a request offered in each cycle while updates run
