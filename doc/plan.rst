@@ -822,8 +822,12 @@ network for the engine's root operations and the taps on both sides of the selec
 the flat netlist has 26,361 cells, so the knob spans about 6,700 cells. With 10,000 to 15,000 cells of
 repeaters, repair and buffers, 31 keys puts the placed count near 43,000 to 48,000 and 15 keys near
 36,000 to 41,000. Both lie below 50,000, 31 keys is nearest and also gives the larger capacity, and
-``ROOT_KEYS`` stays at 31. The planned size is corrected to the count of the first placement. No logic
-is added to reach a size.
+``ROOT_KEYS`` stays at 31. No logic is added to reach a size.
+
+The placement that first met its target (run place 6, commit 3eead6c) holds 34,757 standard cells
+after scan replacement, electrical and timing repair, without its 7,879 taps. The planned size is
+corrected to that count, about 35,000 placed cells. The clock tree and hold repair will add to it,
+and the count after routing will replace it.
 
 Sign-off targets
 ================

@@ -24,7 +24,7 @@ ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 
 # A name that matches nothing only warns in the SDC reader, so the log is searched for it as well.
 ci-placement: $(CI_ODB)
