@@ -126,8 +126,9 @@ stating the behaviour is enough.
      - medium
      - The minimum reset lengths hold with both clocks running, and both resets are applied at
        power-up with both clocks running.
-     - the four-state reset simulation, and ``test=core_reset`` and ``test=ring_reset`` at the minimum
-       length from a random start
+     - the four-state reset simulation, which starts from unknown values, and the start of every bench
+       run, which applies both resets at their minimum lengths with random port inputs (Verilator
+       starts every flop at zero in these runs)
    * - C2
      - ``lk_req_ready``, ``upd_req_ready`` and ``ring_in_ready`` are registers cleared by the
        synchronized reset. With ``rst_n`` first sampled low at edge S, the synchronized reset is high
@@ -137,19 +138,22 @@ stating the behaviour is enough.
      - medium
      - Each ready output is gated by the synchronized reset of its domain. Transfers at S and S+1 take
        place before the reset and are discarded, as the interface specification states.
-     - ``test=core_reset``, ``test=ring_reset`` and ``test=both_resets``, with the reset start swept
-       over a whole transfer
+     - Not covered. ``test=core_reset`` sweeps the reset start over each cycle of a split insert and
+       ``test=ring_reset`` over each ``clk`` cycle of a core-register access, but the bench ignores
+       transfers while a reset is applied and checks the ready outputs only from the fifth edge of the
+       reset, so a transfer taken at S+2 would pass unseen
    * - C3
      - A core reset that clears the core side of the register handshake while the ring's request is high
        drops the acknowledge within two ``clk`` cycles. The 5 ns ring side can catch a runt acknowledge
        and take read data that the reset is clearing, or the core repeats the access when the reset
        ends.
      - medium
-     - The core side of the handshake has no reset. It answers a request taken during a core reset with
-       the error bit and data zero, holds acknowledge and data until the ring drops its request, and is
-       idle after that.
-     - ``test=ring_collisions`` (core reset in each cycle of a core access), and the Murphi message model, which
-       shows the failing case when the core side is reset
+     - The core side of the handshake has no reset apart from an arm flag. It answers a request taken
+       during a core reset, or one that it already saw when the reset ended, with the error bit and
+       data zero, holds acknowledge and data until the ring drops its request, and is idle after that.
+     - ``test=ring_collisions`` (core reset at the minimum length in each ``clk`` cycle of a core
+       access, one reply each), and the Murphi message model, which shows the failing case when the
+       core side is reset
    * - C4
      - A read of LOOKUPS has been acknowledged when a ring reset clears the node. If the next request, a
        read of FAULTS, is raised while the synchronized acknowledge of the old access is still high, the
@@ -159,8 +163,9 @@ stating the behaviour is enough.
      - medium
      - The node raises a core request only while its synchronized acknowledge is low, and the ring reset
        lasts at least 40 ns, which covers the return of the core side to idle.
-     - ``test=ring_reset`` (ring reset at the minimum length in each cycle of a core access), and the
-       Murphi message model
+     - ``test=ring_reset`` (ring reset at the minimum length in each ``clk`` cycle of a read of LOOKUPS
+       or ENTRIES, followed by reads), and the Murphi message model. No run sends a write after such a
+       reset, so the SCRATCH write case is covered by the model only
    * - C5
      - A ring reset during a CONTROL write clears the node after the core side has taken the write.
        ``lookup_stop`` or ``update_stop`` changes and no reply reaches the master. When a short core
@@ -169,7 +174,7 @@ stating the behaviour is enough.
      - low
      - None in logic, because the master has lost the reply either way. The interface specification
        states the outcome, and software rewrites CONTROL after a ring reset.
-     - ``test=ring_reset`` (ring and core reset during a CONTROL write), and the Murphi message model
+     - the Murphi message model. No bench run resets the ring during a CONTROL write
    * - C6
      - The clock gates take ``scan_en`` as test enable. During shift each macro is clocked with shift data
        on its controls, and afterwards the root count holds shift data. Lookups after a scan test return
@@ -177,7 +182,8 @@ stating the behaviour is enough.
      - low
      - None in logic. The specification requires ``rst_n`` after a scan test, and a core reset empties
        the table without clearing the macros.
-     - ``test=core_reset`` from a random start
+     - ``test=core_reset``, in which every range held before a core reset faults after it. No run
+       applies a scan shift before the reset
    * - P1
      - The first placement missed 909 ps at SS by 160 ps on the root compare into the L1 address and
        by 113 ps on the L2 compare into the four L3 macros, which span about 100 um. Compares mapped
@@ -187,8 +193,8 @@ stating the behaviour is enough.
        contention becomes 13 cycles, at the limit. Every key compare is a tree over 4-bit groups. A
        root compare ahead of the request register was tried, needed an empty slot after each root
        write, and left too little of the cycle after the input budget, so it was dropped.
-     - placement run 6 in ``runs/`` (-17.4 ps after repair), ``test=workload`` for the latency, and
-       ``test=fence_split_merge``
+     - placement run 6 in ``runs/`` (-17.4 ps after repair), ``test=workload``, which reports the
+       latency as ``FIGURE lookup_latency``, and ``test=fence_split_merge``
 
 The first review also found that the plan placed the macro pins on a short edge. They lie on the
 84 um and 46.8 um edges, and the plan was corrected. It worked the cascaded split's write order, the

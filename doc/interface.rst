@@ -310,9 +310,11 @@ at the edge that fills the buffer and rises at the edge at which the buffer move
 node thus takes at most one message every two ``ring_clk`` cycles. A request whose hop count exceeds the
 number of nodes returns to the master as a request, with its hop count lowered by the number of nodes.
 
-With ``ring_out_ready`` high, a reply for a ring-domain register or an error leaves 2 ``ring_clk`` cycles
-after the request is taken, and a reply for a core register about 5 cycles after it. A second core
-access follows only once the acknowledge of the first has fallen, about 3 cycles later.
+With ``ring_out_ready`` high, a forwarded message, a reply for a ring-domain register and the error
+reply to an unknown address or to a write of an RO register leave 2 ``ring_clk`` cycles after the
+request is taken. A reply for a core register, including the error reply during a core reset, leaves
+about 5 cycles after it. A second core access follows only once the acknowledge of the first has
+fallen, about 3 cycles later.
 
 Registers
 ---------
@@ -340,13 +342,15 @@ Registers
      - STATUS
      - core
      - RO
-     - bit 0 table empty, bit 1 engine busy (a command is being worked on)
+     - bit 0 table empty, bit 1 engine busy (high from the acceptance of a command until its response
+       is offered, and low while a response waits to be taken)
    * - 0x11
      - CONTROL
      - core
      - RW
      - bit 0 ``lookup_stop`` holds ``lk_req_ready`` low, bit 1 ``update_stop`` holds ``upd_req_ready``
-       low, zero after a core reset, bits 31:2 read as zero
+       low, zero after a core reset. Bits 31:2 are ignored on a write and read as zero, so the reply
+       to a write carries bits 1:0 of the written data.
    * - 0x12
      - ENTRIES
      - core
@@ -427,7 +431,8 @@ Register accesses and traffic
 
 A read of LOOKUPS, FAULTS or UPDATES counts all events up to the edge at which the request entered
 ``ring_in`` and no event after its reply appeared on ``ring_out``. Events in between may or may not be
-counted. ENTRIES and STATUS give the value before or after a command that runs during the access. Once
+counted. ENTRIES and STATUS bit 0 give the value before or after a command that runs during the
+access, and STATUS bit 1 reads one when the access is performed while a command is in progress. Once
 the reply to a CONTROL write that sets ``lookup_stop`` has appeared on ``ring_out``, no lookup is
 accepted. After the reply to a write that sets ``update_stop``, no command is accepted, and a command
 that was accepted earlier completes and returns its response. Clearing either bit lets the channel run
@@ -445,16 +450,18 @@ the other, apart from the short holds of ``lk_req_ready`` for engine accesses.
 Resets
 ======
 
-Each reset must last at least the minimum length given in the specification, section Resets, with its
-clock running. It passes through a two-stage synchronizer in its domain. Let S be the first rising edge
-of the domain clock at which the reset port is sampled low, and T the first edge at which it is sampled
-high again. The domain is in reset from edge S+1 until edge T+1, and its logic is cleared at edge S+2.
-A sample taken while the port changes may move S or T by one edge.
+Each reset must last at least the minimum length given in the specification, section Minimum reset
+lengths, with its clock running. It passes through a two-stage synchronizer in its domain. Let S be the
+first rising edge of the domain clock at which the reset port is sampled low, and T the first edge at
+which it is sampled high again. The domain is in reset from edge S+1 until edge T+1, and its logic is
+cleared at edge S+2. A sample taken while the port changes may move S or T by one edge.
 
-While a domain is in reset, its ready outputs are low and its valid outputs are low. A transfer at edge
-S or S+1 is accepted and then discarded by the reset without a response. The ready outputs rise at edge
-T+2 at the earliest, so the first transfer after a reset can take place at edge T+3. A request offered
-from the first cycle after the reset is accepted as soon as ready rises.
+While a domain is in reset, its ready outputs are low and its valid outputs are low. Each of them is
+gated by the synchronized reset, so it is forced low when the synchronized reset rises after edge S+1,
+before the registers behind it clear. A transfer at edge S or S+1 is accepted and then discarded by the
+reset without a response. The ready outputs rise at edge T+2 at the earliest, so the first transfer
+after a reset can take place at edge T+3. A request offered from the first cycle after the reset is
+accepted as soon as ready rises.
 
 .. list-table::
    :header-rows: 1
@@ -472,22 +479,23 @@ from the first cycle after the reset is accepted as soon as ready rises.
    * - a ring access to a core register
      - There is one reply. When ``rst_n`` is low from the edge at which the request is taken until the
        reply appears, the reply carries the error bit and data zero and nothing is written. When
-       ``rst_n`` is high from 4 ns before the request is taken until the reply appears, the access is
-       done. Otherwise either outcome is possible, and a write that is done before the reset is then
-       cleared by it.
+       ``rst_n`` has risen before the request is taken and stays high until the reply appears, the
+       access is done. Otherwise either outcome is possible, and a write that is done before the reset
+       is then cleared by it.
    * - a message in the ring node or on ``ring_out``
      - ``ring_rst_n`` discards it, and ``ring_out_valid`` falls without a handshake. The master gets no
-       reply for it. A CONTROL write that was in progress may or may not take effect, also after a
-       core reset that follows, and software rewrites CONTROL after a ring reset.
+       reply for it. A CONTROL write that was in progress may or may not take effect, and software
+       rewrites CONTROL after a ring reset.
    * - lookups and updates
-     - ``ring_rst_n`` leaves them running, and CONTROL keeps its value.
+     - ``ring_rst_n`` leaves them running, and CONTROL keeps its value unless a CONTROL write was in
+       progress.
    * - any traffic, with both resets
      - Both sets of outcomes apply, and the block starts with an empty table.
 
-After a core reset the table is empty, all lookups fault, and ENTRIES and the counters are zero.
-CONTROL is zero, or holds the value of a CONTROL write that a ring reset dropped while the core was
-performing it. After a ring reset SCRATCH is zero. At power-up both resets must be applied with both
-clocks running.
+After a core reset the table is empty, all lookups fault, and CONTROL, ENTRIES and the counters are
+zero. After a ring reset SCRATCH is zero, and CONTROL holds either its old value or the value of a
+CONTROL write that the ring reset dropped. At power-up both resets must be applied with both clocks
+running.
 
 Scan
 ====

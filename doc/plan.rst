@@ -120,8 +120,8 @@ compare and child select fit in one cycle. The edges are fixed as ``EDGE_*`` con
 =====  ==========================================  ================================================
 edge   loaded at the edge                          logic in the cycle before the edge
 =====  ==========================================  ================================================
-0      request register with the root compares     key from the port or the probe, root compares
-1      L1 address into ``l1_ram``                  root one-hot, pointer select and address mux
+0      request register                            key from the port or the probe key
+1      L1 address into ``l1_ram``                  root compares, one-hot, pointer and address mux
 2      L1 row register                             L1 read
 3      L2 address into both L2 macros              L1 compare and child select
 4      L2 row register                             L2 read
@@ -242,10 +242,11 @@ Update engine
 -------------
 
 The update engine works on one command at a time. ``upd_req_ready`` is a register, gated by the
-synchronized core reset, and is set only while the engine is idle, no response waits and ``update_stop``
-is low. The response is held in registers until it is taken. The engine reaches the memories and the
-root only through the fence, one access at a time, in the slots described under Fence. An access is a
-probe, a read or a write of one row at one level, or a root operation.
+synchronized core reset. It is set when the engine is idle, no command is accepted in the current cycle,
+no response waits beyond it and ``update_stop`` is low. The response is held in registers until it is
+taken. The engine reaches the memories and the root only through the fence, one access at a time, in the
+slots described under Fence. An access is a probe, a read or a write of one row at one level, or a root
+operation.
 
 A probe is an internal lookup of a key in an engine slot. It returns, for each level, the row that it
 read and the child index that it took, the root index and count with the separators and pointers beside
@@ -341,7 +342,8 @@ Modify and clear
 ----------------
 
 A modify probes B and returns not found unless the entry at L3 index i3 has base B. It then writes that
-entry once, with the new remote base, remote node and permissions.
+entry once, with the new remote base, remote node and permissions. On an empty table a delete or a
+modify returns not found without a probe.
 
 A clear sets the root count to zero with root op clear, returns the high-water marks to zero, empties
 the free lists and sets the range count to zero. No row is written.
@@ -405,9 +407,9 @@ after some prefix of the engine writes. The write order makes each such prefix a
 before or after the command, and a node being split needs no drain. The fence asserts in simulation
 that the lookup side enables no access at a level in a cycle that an engine access holds.
 
-Each engine access costs one lookup slot, and a root op two. An insert without a split takes three slots
-(the probe, the leaf write and the L3 write). Each level that splits adds up to two writes, and each row
-taken from a free list adds the read of its link.
+Each engine access costs one lookup slot, a root op included. An insert without a split takes three
+slots (the probe, the leaf write and the L3 write). Each level that splits adds up to two writes, and
+each row taken from a free list adds the read of its link.
 
 Capacities
 ==========
@@ -491,18 +493,21 @@ each direction synchronized by ``sync_2ff``.
    change until the handshake ends.
 2. The core side sees the request through its synchronizer and captures the fields. The next cycle
    decodes the address, and the cycle after that performs the access. The error bit is set when the
-   synchronized core reset is high at that edge, or when the request was already high at the end of the
-   last core reset, and CONTROL is then not written. The acknowledge rises at the same edge.
+   synchronized core reset is high at that edge, or when the core side had not seen the request low
+   since the last core reset at the time of the capture, and CONTROL is then not written. An arm flag
+   records this. The core reset clears it, and it is set at each edge at which the request is seen low.
+   The acknowledge rises at the same edge.
 3. When the node sees the acknowledge and ``ring_out`` is free, it builds the reply from the read data and
    the error bit, which the core holds while the acknowledge is high, empties its buffer and drops the
    request at the same edge.
 4. The core drops the acknowledge at the first edge after it sees the request low.
 
-The core side of the handshake has no reset. It returns to idle through the handshake itself within
-four ``clk`` cycles of the request falling, as it does in a ring reset. It therefore answers during a
-core reset with the error bit instead of losing the acknowledge. The counters count one ``clk`` cycle
-after their events, which are registered first, and CONTROL drives ``lookup_stop`` and ``update_stop``
-from the cycle after the write. CONTROL and the counters reset with the core.
+Apart from the arm flag, the core side of the handshake has no reset. It returns to idle through the
+handshake itself within four ``clk`` cycles of the request falling, as it does in a ring reset. It
+therefore answers during a core reset with the error bit instead of losing the acknowledge. The counters
+count one ``clk`` cycle after their events, which are registered first, and CONTROL drives
+``lookup_stop`` and ``update_stop`` from the cycle after the write. CONTROL and the counters reset with
+the core.
 
 Clocks, resets and modes
 ========================
@@ -528,14 +533,15 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are active low and asserted
-asynchronously at the port. Each passes through ``reset_sync``, two ``sync_2ff`` stages in its
+asynchronously at the port. Each passes through ``reset_sync``, one ``sync_2ff`` (two flops) in its
 domain, and then acts as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The
 synchronizer flops have no reset either. A reset therefore acts only while its clock runs. In
-``scan_mode`` the synchronizer output is replaced by the
-port value, so that reset is controllable in test.
+``scan_mode`` a mux after the synchronizer replaces its output by the port value, so that reset is
+controllable in test.
 
 Either reset can act alone. While a domain is in reset its ready outputs are low and its valid outputs
-are low.
+are low. Each of these outputs is its register ANDed with the inverse of the synchronized reset, so it
+falls at the edge at which the synchronized reset rises, one edge before the register behind it clears.
 
 .. list-table::
    :header-rows: 1
@@ -546,15 +552,15 @@ are low.
    * - ``rst_n``
      - The lookups in flight and the response queue with its credits, the command in flight and its
        response, the table (root count 0, high-water marks 0, free lists empty, range count 0), the
-       fence, CONTROL and the counters, and the core side of the ring handshake.
+       fence, CONTROL, the counters and the arm flag of the ring handshake.
    * - ``ring_rst_n``
      - The ring node with its message buffer and output register, SCRATCH and the ring side of the
        handshake. Translation and updates go on.
 
 A ring access to a core-domain register that is performed while the core is in reset, or whose request
-was already raised when the core reset ended, completes with the error bit and writes nothing. The
-second rule covers power-up, when the unreset ring node may hold a request of random content while the
-short core reset ends first.
+the core side already saw when the core reset ended, completes with the error bit and writes nothing.
+The second rule covers power-up, when the unreset ring node may hold a request of random content while
+the short core reset ends first.
 
 Minimum reset lengths
 ---------------------
@@ -566,16 +572,16 @@ counted with that extra edge.
 ==============  ========  =====================================================================
 reset           minimum   set by
 ==============  ========  =====================================================================
-``rst_n``       4 ns      ports stop accepting before the pin rises, 4 Tc = 3.64 ns
+``rst_n``       4 ns      ports stop accepting before the pin rises, 3 Tc = 2.73 ns
 ``ring_rst_n``  40 ns     the core side of the handshake is idle and seen idle, 38.64 ns
 ==============  ========  =====================================================================
 
 The synchronized core reset rises at most 3 Tc after ``rst_n`` falls (the first edge, one edge for a
-metastable sample, and the second stage), and the ready outputs are low from the next edge at the
-latest. The pin must stay low until then. Otherwise a transfer offered in the first cycle after the pin
-rises could be accepted and then discarded by a late reset. One edge in reset clears all core
-registers, and the core reset clears no handshake with the ring domain. The whole requirement is
-therefore 4 Tc.
+metastable sample, and the second stage), and the ready outputs, which it gates, are low from that edge
+on. The pin must stay low until then. Otherwise a transfer offered in the first cycle after the pin
+rises could be accepted and then discarded by a late reset. One edge in reset clears all core registers,
+and the core reset clears no handshake with the ring domain. The requirement is therefore 3 Tc, and the
+minimum of 4 ns leaves more than one ``clk`` period of margin.
 
 ``ring_rst_n`` clears the request of the node at most 4 Tr = 20 ns after the pin falls. The core sees
 the request low within 3 Tc and drops the acknowledge at the next edge, 3.64 ns later. The synchronizer
@@ -587,8 +593,8 @@ acknowledge of the dropped access answer the next one.
 
 After either reset, a request offered in the first cycle is taken as soon as the ready output rises, 3 or
 4 edges after the pin rises. A core-register access sent in the first ``ring_clk`` cycle after ``rst_n``
-rises is performed at least Tr + 2 Tc after the pin, when the core reset has ended, and returns the
-reset values without error.
+rises is performed at least Tr + 2 Tc after the pin, when the core reset has ended and the arm flag is
+set, and returns the reset values without error.
 
 Scan
 ----
@@ -939,8 +945,8 @@ The models fixed these points of the design.
   and on one engine access at a time, and moving one level's engine write by one or two cycles within
   its slot still passes, because two engine slots are never adjacent.
 
-Each counterexample is a case of a bench run. The first was found in the message model as first
-written. The others were found on copies of the models with one of the points above reversed.
+Each counterexample but the first is a case of a bench run. The first was found in the message model as
+first written. The others were found on copies of the models with one of the points above reversed.
 
 .. list-table::
    :header-rows: 1
@@ -951,21 +957,25 @@ written. The others were found on copies of the models with one of the points ab
    * - A ring reset drops a CONTROL write that the core has captured, and a core reset starts and ends
        before the core performs it. CONTROL holds the written value after the core reset, and no reply
        is sent.
-     - ``test=ring_reset``: ring and core reset during a CONTROL write. CONTROL then reads zero or the
-       written value, and a write of zero clears it.
+     - None. No bench run resets the ring during a CONTROL write.
    * - A ring reset shorter than the minimum drops the request before the core sees it fall. The core
        captures the next message in the buffer as a core access, or the old acknowledge answers the
        next request with the old data.
-     - ``test=ring_reset``: ring reset at the minimum length started in each ``clk`` cycle of a core
-       access, then a read of another core register in the first cycle. The reply carries the new
-       register, and CONTROL does not change.
+     - ``test=ring_reset``: ring reset at the minimum length started in each ``clk`` cycle of a read of
+       LOOKUPS or ENTRIES, followed as the reset ends by reads of ENTRIES, STATUS and SCRATCH. Each
+       reply must carry the value of its own register, and CONTROL is read at the end of the run. The
+       reads that follow carry no write bit, so a message taken as a core access cannot write CONTROL
+       in this run.
    * - A request raised before the acknowledge of the previous one has fallen takes that acknowledge
        as its reply.
-     - ``test=ring_collisions``: back-to-back reads of different core registers with ``ring_out_ready`` random.
+     - ``test=ring_collisions``: back-to-back reads of the six core registers with ``ring_out_ready``
+       high. The phase with ``ring_out_ready`` random carries no core-register access.
    * - A core reset that clears the core side drops the acknowledge after the node has seen it. The
        node takes data that the core no longer holds, and the core performs the request again.
-     - ``test=ring_collisions``: core reset at the minimum and at a long length started in each ``clk`` cycle of a
-       core access. There is one reply, and CONTROL agrees with its error bit.
+     - ``test=ring_collisions``: core reset at the minimum length started in each ``clk`` cycle of a
+       core access (a STATUS read or a CONTROL write of zero). There is exactly one reply, the expected
+       one or an error reply with data zero. Core-register accesses sent during a 400 ns core reset
+       return the error bit, and a CONTROL write of one among them does not take effect.
    * - Rewritten rows written before the new siblings: after inserts of 2 and 3, an insert of 1 splits
        their node, and a lookup of 2 during it misses a stored range.
      - ``test=fence_split_merge``, with a lookup offered in each cycle during the update.
@@ -974,4 +984,5 @@ written. The others were found on copies of the models with one of the points ab
      - ``test=fence_split_merge``
    * - ``lk_req_ready`` not lowered by ``slot_hold``: with a request in each cycle the engine gets no
        slot.
-     - ``test=fence_split_merge`` and ``test=workload``, with a request offered in each cycle while updates run
+     - ``test=fence_split_merge``, whose waits for each group of updates run with a request offered in
+       each cycle and fail when no update is answered for 5,000 cycles.
