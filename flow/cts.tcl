@@ -92,7 +92,7 @@ foreach channel $channels {
 set moved 0
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[string match clock_tap_* [$inst getName]] || ![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+  if {[string match clock_tap_* [$inst getName]] || [$iterm getIoType] ne "INPUT"} {
     continue
   }
   set x [lindex [$iterm getAvgXY] 1]
@@ -109,6 +109,7 @@ foreach iterm [$clock_net getITerms] {
 puts "clock taps [llength $taps], sinks moved $moved"
 
 # clock tree
+# The tree builder finds no physical master for its INVx3 dummy loads (CTS-0118), so it places none.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -dont_use_dummy_load
 repair_clock_nets
@@ -116,7 +117,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # clock tree walks
-proc clock_buffers {net stop_pattern} {
+proc clock_buffers {net} {
   set drivers {}
   set pending [list $net]
   while {[llength $pending]} {
@@ -124,8 +125,7 @@ proc clock_buffers {net stop_pattern} {
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm getIoType] ne "INPUT" || [string match $stop_pattern [$inst getName]] ||
-          ![string match BUF* [[$inst getMaster] getName]]} {
+      if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
       set output [$inst findITerm Y]
@@ -145,10 +145,13 @@ proc register_arrivals {net} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[$iterm getIoType] ne "INPUT" || [$master isBlock]} {
+      if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
-      if {[string match BUF* [$master getName]]} {
+      if {[$master isBlock]} {
+        set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        lappend arrivals [expr {$arrival + $::macro_advance}]
+      } elseif {[string match BUF* [$master getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* [$master getName]]} {
         lappend pending [[$inst findITerm GCLK] getNet]
@@ -160,8 +163,28 @@ proc register_arrivals {net} {
   return $arrivals
 }
 
+# macro clock gates on the tree
+# Each gate first goes on the tree driver nearest to it. The balance below counts an SRAM clock pin as a register
+# that wants its clock 40 ps early, which covers most of the SRAM's 50 ps input hold.
+set macro_advance 40.0
+set tree_drivers [clock_buffers $clock_net]
+foreach pair $macro_gates {
+  set gate_input [[lindex $pair 1] findITerm CLK]
+  lassign [$gate_input getAvgXY] found gate_x gate_y
+  set nearest {}
+  foreach driver $tree_drivers {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $gate_x) + abs($driver_y - $gate_y)}]
+    if {$nearest eq {} || $distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  $gate_input connect [$nearest getNet]
+}
+
 # tap balance
-# The tree builder leaves the taps' mean register arrivals up to 80 ps apart at SS. Each round puts one delay
+# The tree builder leaves the taps' mean register arrivals up to 90 ps apart at SS. Each round puts one delay
 # buffer ahead of every tap whose registers come more than 12 ps before those of the latest tap. The parasitics
 # are estimated afresh every round, because the estimate does not follow edits made through the database.
 set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -225,63 +248,65 @@ foreach tap $taps before $means_before count $delays {
 close $tap_report
 
 # macro clocks ahead of their registers
-# Each gate is hung on the tree net that brings its SRAM clock closest to 40 ps ahead of the mean clock of the
-# registers that drive the SRAM's inputs, which covers most of the SRAM's 50 ps input hold. The gate's own delay
-# is measured with the gate on the nearest tree driver, and only drivers within 40 um are tried, so that the new
-# branch stays short.
-set tree_drivers [clock_buffers $clock_net {}]
-set macro_advance 40.0
+# Each gate then moves to the tree driver within 40 um whose arrival, plus the gate's own delay as measured on its
+# present driver, brings the SRAM clock closest to 40 ps ahead of the mean clock of the registers that drive the
+# SRAM's inputs. A second pass corrects for the gate delay on the new driver.
+set tree_drivers [clock_buffers $clock_net]
 set reach [expr {40 * $dbu}]
-foreach pair $macro_gates {
-  set gate_input [[lindex $pair 1] findITerm CLK]
-  lassign [$gate_input getAvgXY] found gate_x gate_y
-  set nearest {}
-  foreach driver $tree_drivers {
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [expr {abs($driver_x - $gate_x) + abs($driver_y - $gate_y)}]
-    if {$nearest eq {} || $distance < $nearest_distance} {
-      set nearest $driver
-      set nearest_distance $distance
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  set hookups {}
+  foreach pair $macro_gates {
+    lassign $pair macro gate
+    set macro_name [$macro getName]
+    set register_arrivals {}
+    foreach pin [get_fanin -to [get_pins $macro_name/*_in*] -startpoints_only -flat] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+        lappend register_arrivals [get_property $pin arrival_max_rise]
+      }
     }
+    set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+    set gate_input [$gate findITerm CLK]
+    set driver_pin [get_pins [[[[$gate_input getNet] getFirstOutput] getInst] getName]/Y]
+    set gate_delay [expr {[get_property [get_pins $macro_name/clk] arrival_max_rise] - \
+      [get_property $driver_pin arrival_max_rise]}]
+    set wanted [expr {$mean - $macro_advance - $gate_delay}]
+    lassign [$gate_input getAvgXY] found gate_x gate_y
+    set best {}
+    foreach driver $tree_drivers {
+      lassign [$driver getAvgXY] found driver_x driver_y
+      if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) > $reach} {
+        continue
+      }
+      set error [expr {abs([get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise] - $wanted)}]
+      if {$best eq {} || $error < $best_error} {
+        set best $driver
+        set best_error $error
+      }
+    }
+    if {$best eq {}} {
+      error "no clock tree driver within [expr {$reach / $dbu}] um of $macro_name"
+    }
+    $gate_input disconnect
+    $gate_input connect [$best getNet]
+    lappend hookups [list $macro_name $mean]
   }
-  $gate_input connect [$nearest getNet]
 }
-estimate_parasitics -placement
-set hookups {}
-foreach pair $macro_gates {
-  lassign $pair macro gate
-  set macro_name [$macro getName]
-  set register_arrivals {}
-  foreach pin [get_fanin -to [get_pins $macro_name/*_in*] -startpoints_only -flat] {
-    if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
-      lappend register_arrivals [get_property $pin arrival_max_rise]
+
+# unloaded clock buffers
+# A tap whose SRAM gates all moved to other drivers is left without a load, and so is its delay chain.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach driver [clock_buffers $clock_net] {
+    set net [$driver getNet]
+    if {[llength [$net getITerms]] == 1} {
+      puts "removed unloaded [[$driver getInst] getName]"
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      set removed 1
     }
   }
-  set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-  set gate_input [$gate findITerm CLK]
-  set driver_pin [get_pins [[[[$gate_input getNet] getFirstOutput] getInst] getName]/Y]
-  set gate_delay [expr {[get_property [get_pins $macro_name/clk] arrival_max_rise] - \
-    [get_property $driver_pin arrival_max_rise]}]
-  set wanted [expr {$mean - $macro_advance - $gate_delay}]
-  lassign [$gate_input getAvgXY] found gate_x gate_y
-  set best {}
-  foreach driver $tree_drivers {
-    lassign [$driver getAvgXY] found driver_x driver_y
-    if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) > $reach} {
-      continue
-    }
-    set error [expr {abs([get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise] - $wanted)}]
-    if {$best eq {} || $error < $best_error} {
-      set best $driver
-      set best_error $error
-    }
-  }
-  if {$best eq {}} {
-    error "no clock tree driver within [expr {$reach / $dbu}] um of $macro_name"
-  }
-  $gate_input disconnect
-  $gate_input connect [$best getNet]
-  lappend hookups [list $macro_name $mean]
 }
 estimate_parasitics -placement
 set advance_report [open $report_dir/cts_macro_clocks.txt w]
@@ -325,7 +350,8 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/cts_hold.txt
 foreach corner {slow fast} {
   puts "corner $corner"
-  report_clock_skew -scenes $corner -digits 1
+  report_checks -path_delay max -scenes $corner -format slack_only
+  report_checks -path_delay min -scenes $corner -format slack_only
   report_clock_latency -scenes $corner -digits 1
 }
 report_worst_slack -max -digits 1

@@ -45,7 +45,8 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew ca
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report_dir/final_hold.txt
 foreach corner {slow fast} {
   puts "corner $corner"
-  report_checks -path_delay min_max -scenes $corner -format end -digits 1
+  report_checks -path_delay max -scenes $corner -format slack_only
+  report_checks -path_delay min -scenes $corner -format slack_only
   report_clock_skew -scenes $corner -digits 1
   report_clock_latency -scenes $corner -digits 1
 }
@@ -55,4 +56,4 @@ report_worst_slack -min -digits 1
 report_design_area
 
 # layout picture
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $report_dir/final.png
+save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $report_dir/final.png

@@ -19,6 +19,15 @@ set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
 if {$::env(ROUTE_STEP) eq "global"} {
+  # clock net rules
+  # Incremental global routing after repair stopped on an edge usage of 65535 (GRT-0229) while the tree's nets
+  # kept the tree builder's non-default rules, so they are routed with the default rule.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+
   # global route
   # Without -allow_congestion the router stops with an error on any overflow left after its iterations.
   global_route -congestion_iterations 50 -congestion_report_file $report_dir/grt_congestion.rpt -verbose
@@ -45,8 +54,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/grt_hold.txt
   foreach corner {slow fast} {
     puts "corner $corner"
-    report_worst_slack -max -scenes $corner -digits 1
-    report_worst_slack -min -scenes $corner -digits 1
+    report_checks -path_delay max -scenes $corner -format slack_only
+    report_checks -path_delay min -scenes $corner -format slack_only
   }
   report_tns -digits 1
   report_design_area
@@ -63,18 +72,10 @@ global_connect
 check_placement -verbose
 
 # detailed route
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -save_guide_updates -verbose 1
-set markers 0
-if {[file exists $report_dir/route_drc.rpt]} {
-  set drc [open $report_dir/route_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $drc]]
-  close $drc
-}
+detailed_route -output_drc $report_dir/route_drc.rpt -save_guide_updates -verbose 1
+set drc [open $report_dir/route_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $drc]]
+close $drc
 puts "router violations $markers"
-
-# antennas
-# The ASAP7 technology LEF states no antenna rules, so this check has nothing to find and no diode is inserted.
-check_antennas -report_file $report_dir/antenna.rpt
 
 write_db $::env(OUT_ODB)

@@ -84,3 +84,13 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - not routed
      - 5,465
      - Placement after the pipeline timing changes
+   * - backend 1
+     - place 5 netlist (34,410 cells)
+     - routed, GDS, extracted
+     - -306.3
+     - -10,945
+     - -10.1 (FF)
+     - 0
+     - 0
+     - 5,870
+     - First clock tree, routing and GDS
