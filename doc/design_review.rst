@@ -127,8 +127,9 @@ stating the behaviour is enough.
      - The minimum reset lengths hold with both clocks running, and both resets are applied at
        power-up with both clocks running.
      - the four-state reset simulation, which starts from unknown values, and the start of every bench
-       run, which applies both resets at their minimum lengths with random port inputs (Verilator
-       starts every flop at zero in these runs)
+       run, which applies both resets at their minimum lengths with random port inputs from a random
+       start of every flop in the local runs (``make bench``); signoff starts its runs from zero and its
+       gate-level runs at random
    * - C2
      - ``lk_req_ready``, ``upd_req_ready`` and ``ring_in_ready`` are registers cleared by the
        synchronized reset. With ``rst_n`` first sampled low at edge S, the synchronized reset is high
@@ -138,10 +139,9 @@ stating the behaviour is enough.
      - medium
      - Each ready output is gated by the synchronized reset of its domain. Transfers at S and S+1 take
        place before the reset and are discarded, as the interface specification states.
-     - Not covered. ``test=core_reset`` sweeps the reset start over each cycle of a split insert and
-       ``test=ring_reset`` over each ``clk`` cycle of a core-register access, but the bench ignores
-       transfers while a reset is applied and checks the ready outputs only from the fifth edge of the
-       reset, so a transfer taken at S+2 would pass unseen
+     - every bench run that applies a reset: the ready and valid outputs must be low from the third
+       edge after the pin falls until two edges after it is seen high again, with random inputs during
+       the reset. Checking one edge earlier fails, so the design meets the bound exactly
    * - C3
      - A core reset that clears the core side of the register handshake while the ring's request is high
        drops the acknowledge within two ``clk`` cycles. The 5 ns ring side can catch a runt acknowledge
@@ -164,8 +164,8 @@ stating the behaviour is enough.
      - The node raises a core request only while its synchronized acknowledge is low, and the ring reset
        lasts at least 40 ns, which covers the return of the core side to idle.
      - ``test=ring_reset`` (ring reset at the minimum length in each ``clk`` cycle of a read of LOOKUPS
-       or ENTRIES, followed by reads), and the Murphi message model. No run sends a write after such a
-       reset, so the SCRATCH write case is covered by the model only
+       or ENTRIES, followed by reads and a non-zero CONTROL write and read back), and the Murphi message
+       model
    * - C5
      - A ring reset during a CONTROL write clears the node after the core side has taken the write.
        ``lookup_stop`` or ``update_stop`` changes and no reply reaches the master. When a short core
@@ -174,7 +174,8 @@ stating the behaviour is enough.
      - low
      - None in logic, because the master has lost the reply either way. The interface specification
        states the outcome, and software rewrites CONTROL after a ring reset.
-     - the Murphi message model. No bench run resets the ring during a CONTROL write
+     - ``test=ring_reset`` and ``test=both_resets`` (a ring reset, alone or with a core reset, during a
+       CONTROL write), and the Murphi message model
    * - C6
      - The clock gates take ``scan_en`` as test enable. During shift each macro is clocked with shift data
        on its controls, and afterwards the root count holds shift data. Lookups after a scan test return
@@ -182,8 +183,10 @@ stating the behaviour is enough.
      - low
      - None in logic. The specification requires ``rst_n`` after a scan test, and a core reset empties
        the table without clearing the macros.
-     - ``test=core_reset``, in which every range held before a core reset faults after it. No run
-       applies a scan shift before the reset
+     - ``test=core_reset``, in which every range held before a core reset faults after it, and
+       ``test=both_resets``, which ends with 40 cycles of shift with random scan inputs and traffic,
+       then ``rst_n`` at its minimum length, after which the old ranges fault and normal traffic
+       passes
    * - P1
      - The first placement missed 909 ps at SS by 160 ps on the root compare into the L1 address and
        by 113 ps on the L2 compare into the four L3 macros, which span about 100 um. Compares mapped

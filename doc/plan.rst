@@ -945,8 +945,8 @@ The models fixed these points of the design.
   and on one engine access at a time, and moving one level's engine write by one or two cycles within
   its slot still passes, because two engine slots are never adjacent.
 
-Each counterexample but the first is a case of a bench run. The first was found in the message model as
-first written. The others were found on copies of the models with one of the points above reversed.
+Each counterexample is a case of a bench run. The first was found in the message model as first
+written. The others were found on copies of the models with one of the points above reversed.
 
 .. list-table::
    :header-rows: 1
@@ -957,23 +957,26 @@ first written. The others were found on copies of the models with one of the poi
    * - A ring reset drops a CONTROL write that the core has captured, and a core reset starts and ends
        before the core performs it. CONTROL holds the written value after the core reset, and no reply
        is sent.
-     - None. No bench run resets the ring during a CONTROL write.
+     - ``test=ring_reset`` and ``test=both_resets``: a ring reset, alone or with a core reset, during a
+       CONTROL write. CONTROL then reads the old or the written value after a ring reset alone, and zero
+       or the written value with both resets, and is then written and read back.
    * - A ring reset shorter than the minimum drops the request before the core sees it fall. The core
        captures the next message in the buffer as a core access, or the old acknowledge answers the
        next request with the old data.
      - ``test=ring_reset``: ring reset at the minimum length started in each ``clk`` cycle of a read of
-       LOOKUPS or ENTRIES, followed as the reset ends by reads of ENTRIES, STATUS and SCRATCH. Each
-       reply must carry the value of its own register, and CONTROL is read at the end of the run. The
-       reads that follow carry no write bit, so a message taken as a core access cannot write CONTROL
-       in this run.
+       LOOKUPS or ENTRIES. The first access as the reset ends reads a different register, and reads of
+       STATUS and SCRATCH, a read of CONTROL, a non-zero CONTROL write and a read back follow. Each reply
+       must carry the value of its own register, and the stop bits are checked on the ready outputs.
    * - A request raised before the acknowledge of the previous one has fallen takes that acknowledge
        as its reply.
      - ``test=ring_collisions``: back-to-back reads of the six core registers with ``ring_out_ready``
-       high. The phase with ``ring_out_ready`` random carries no core-register access.
+       high, then twelve rounds of the six in shuffled order, each after a random CONTROL write, with
+       ``ring_out_ready`` high 40% of the time. Every reply is checked in full.
    * - A core reset that clears the core side drops the acknowledge after the node has seen it. The
        node takes data that the core no longer holds, and the core performs the request again.
-     - ``test=ring_collisions``: core reset at the minimum length started in each ``clk`` cycle of a
-       core access (a STATUS read or a CONTROL write of zero). There is exactly one reply, the expected
+     - ``test=ring_collisions``: core reset at 4 ns and at 400 ns started in each ``clk`` cycle of a
+       core access (a STATUS read or a CONTROL write of 1 to 3), with CONTROL read after each reset.
+       There is exactly one reply, the expected
        one or an error reply with data zero. Core-register accesses sent during a 400 ns core reset
        return the error bit, and a CONTROL write of one among them does not take effect.
    * - Rewritten rows written before the new siblings: after inserts of 2 and 3, an insert of 1 splits

@@ -24,7 +24,7 @@ bench: $(BENCH_BINARY)
 	  name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
 	  log=$(BENCH_DIR)/run.$$name.log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BINARY) +verilator+seed+1 $$plusargs +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $(BENCH_BINARY) +verilator+seed+1 +verilator+rand+reset+2 $$plusargs +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  verdict=$$(grep -v -e '^FIGURE ' -e '^- ' -e '^ *$$' $$log | tail -n 1); \
 	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log; then \

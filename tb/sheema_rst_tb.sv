@@ -7,10 +7,12 @@ module sheema_rst_tb;
   localparam real RING_RESET_MIN_NS = 40.0;
   localparam real RING_PERIOD_NS = 5.0;
   localparam real RING_PHASE_NS = 1.3;
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  localparam real LONG_RESET_NS = 400.0;
   localparam int RANDOM_TABLE_LIMIT = 32;
-  localparam int CORE_IDLE_EDGES = 4;
-  localparam int RING_IDLE_EDGES = 4;
-  localparam int IDLE_EDGES_AFTER_RELEASE = 2;
+  localparam int GATED_EDGE = 2;
+  localparam int GATED_EDGES_AFTER_RELEASE = 3;
+  localparam int SHIFT_CYCLES = 40;
   localparam int DRAIN_CYCLES = 5000;
   localparam int RING_DRAIN_CYCLES = 5000;
   localparam int REPORTED_ERRORS = 20;
@@ -104,9 +106,12 @@ module sheema_rst_tb;
   lookup_record lookups_in_flight[$];
   update_record updates_in_flight[$];
 
-  // register shadows
+  // register shadows, with CONTROL as the set of values that it may hold
   logic [31:0] scratch_value = '0;
-  logic [31:0] control_value = '0;
+  logic [1:0] control_choices[$];
+  logic [1:0] control_before_reset[$];
+  logic [1:0] control_dropped[$];
+  logic [1:0] control_intended = '0;
   longint lookups_accepted = 0;
   longint lookups_faulted = 0;
   longint updates_answered = 0;
@@ -165,15 +170,20 @@ module sheema_rst_tb;
   longint last_update_accept_cycle = 0;
   longint last_update_answer_cycle = 0;
 
-  // resets
+  // resets and scan
   bit core_reset_active = 1'b1;
   bit core_release_due = 1'b0;
+  realtime core_fall_time = 0.0;
+  logic [15:0] core_falls = '0;
   int core_reset_edges = 0;
   int core_edges_after_release = 0;
   bit ring_reset_active = 1'b1;
   bit ring_release_due = 1'b0;
+  realtime ring_fall_time = 0.0;
   int ring_reset_edges = 0;
   int ring_edges_after_release = 0;
+  bit shift_active = 1'b0;
+  bit shift_clocks = 1'b0;
   bit first_lookup_enable = 1'b0;
   bit first_update_enable = 1'b0;
   logic [CMD_W-1:0] first_update_beat = '0;
@@ -185,7 +195,11 @@ module sheema_rst_tb;
     logic [RING_W-1:0] message;
     logic [RING_W-1:0] value;
     logic [RING_W-1:0] care;
-    logic              error_allowed;
+    logic              core_access;
+    logic              control_read;
+    logic              control_write;
+    logic              taken_in_core_reset;
+    logic [15:0]       core_falls_at_take;
   } ring_transfer;
 
   ring_transfer ring_send_queue[$];
@@ -198,6 +212,8 @@ module sheema_rst_tb;
   longint ring_received = 0;
   longint ring_last_sent_cycle = 0;
   longint ring_last_received_cycle = 0;
+  logic [15:0] ring_out_core_falls = '0;
+  bit ring_out_in_core_reset = 1'b0;
 
   // random numbers
   function automatic logic [31:0] random32();
@@ -252,22 +268,24 @@ module sheema_rst_tb;
 
   // clocks
   initial begin
+    real period_ns;
     real high_ns;
-    real low_ns;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
-    high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
-    low_ns = clk_period_ns - high_ns;
     forever begin
-      #(low_ns) clk = 1'b1;
+      period_ns = shift_clocks ? SHIFT_PERIOD_NS : clk_period_ns;
+      high_ns = $floor(period_ns * 500.0) / 1000.0;
+      #(period_ns - high_ns) clk = 1'b1;
       #(high_ns) clk = 1'b0;
     end
   end
 
   initial begin
+    real period_ns;
     #(RING_PHASE_NS);
     forever begin
-      #(RING_PERIOD_NS / 2.0) ring_clk = 1'b1;
-      #(RING_PERIOD_NS / 2.0) ring_clk = 1'b0;
+      period_ns = shift_clocks ? SHIFT_PERIOD_NS : RING_PERIOD_NS;
+      #(period_ns / 2.0) ring_clk = 1'b1;
+      #(period_ns / 2.0) ring_clk = 1'b0;
     end
   end
 
@@ -457,7 +475,7 @@ module sheema_rst_tb;
       rst_n <= 1'b1;
       core_reset_active <= 1'b0;
       core_release_due = 1'b0;
-      core_edges_after_release = scan_mode ? 0 : IDLE_EDGES_AFTER_RELEASE;
+      core_edges_after_release = scan_mode ? 1 : GATED_EDGES_AFTER_RELEASE;
       lk_rsp_ready <= 1'b1;
       upd_rsp_ready <= 1'b1;
       lk_req_valid <= first_lookup_enable;
@@ -474,7 +492,7 @@ module sheema_rst_tb;
         update_presented.beat = first_update_beat;
         upd_req_data <= first_update_beat;
       end
-    end else if (core_reset_active) begin
+    end else if (core_reset_active || shift_active) begin
       lk_req_valid <= random32() % 2;
       lk_req_addr <= {random32(), random32()};
       lk_req_tag <= random32();
@@ -550,13 +568,22 @@ module sheema_rst_tb;
     end
   end
 
-  // outputs idle in core reset, from the synchronizer's delay after the pin falls until it passes the release
+  // Edge S, the first to sample the pin low, is counted as 0, and the outputs must be low from S+2 (from S in
+  // scan_mode, where the reset follows the pin). An edge in the same time step as the fall is not counted, since
+  // the design may sample the pin there either way.
   always @(posedge clk) begin
     bit check;
+    string phase;
     check = 1'b0;
+    phase = "after the release";
     if (core_reset_active) begin
-      core_reset_edges <= core_reset_edges + 1;
-      check = core_reset_edges >= CORE_IDLE_EDGES;
+      phase = "in reset";
+    end
+    if (core_reset_active) begin
+      if ($realtime > core_fall_time) begin
+        core_reset_edges <= core_reset_edges + 1;
+        check = core_reset_edges >= (scan_mode ? 0 : GATED_EDGE);
+      end
     end else begin
       core_reset_edges <= 0;
       check = core_edges_after_release > 0;
@@ -565,10 +592,12 @@ module sheema_rst_tb;
       end
     end
     if (check && (lk_req_ready !== 1'b0 || upd_req_ready !== 1'b0)) begin
-      fail($sformatf("core reset: lk_req_ready %b upd_req_ready %b, expected low", lk_req_ready, upd_req_ready));
+      fail($sformatf("core reset: lk_req_ready %b upd_req_ready %b, expected low (%s)", lk_req_ready,
+                     upd_req_ready, phase));
     end
     if (check && (lk_rsp_valid !== 1'b0 || upd_rsp_valid !== 1'b0)) begin
-      fail($sformatf("core reset: lk_rsp_valid %b upd_rsp_valid %b, expected idle", lk_rsp_valid, upd_rsp_valid));
+      fail($sformatf("core reset: lk_rsp_valid %b upd_rsp_valid %b, expected low (%s)", lk_rsp_valid,
+                     upd_rsp_valid, phase));
     end
   end
 
@@ -584,19 +613,86 @@ module sheema_rst_tb;
                      message[RING_ADDR_LSB +: RING_ADDR_W], message[RING_DATA_W-1:0]);
   endfunction
 
-  function automatic bit ring_expected_match(ring_transfer expected, logic [RING_W-1:0] got);
-    logic [RING_W-1:0] error_reply;
-    if (((got ^ expected.value) & expected.care) == '0) begin
-      return 1'b1;
+  // CONTROL values in doubt
+  function automatic void control_allow(logic [1:0] value);
+    foreach (control_choices[i]) begin
+      if (control_choices[i] == value) begin
+        return;
+      end
     end
-    error_reply = ring_message(1'b1, expected.message[RING_WRITE_BIT], 1'b1, '0,
-                               expected.message[RING_ADDR_LSB +: RING_ADDR_W], '0);
-    return expected.error_allowed && got === error_reply;
+    control_choices.push_back(value);
+    if (!value[0]) begin
+      expect_lookup_stopped = 1'b0;
+    end
+    if (!value[1]) begin
+      expect_update_stopped = 1'b0;
+    end
   endfunction
 
+  function automatic void control_known(logic [1:0] value);
+    control_choices.delete();
+    control_choices.push_back(value);
+  endfunction
+
+  function automatic bit control_in_doubt();
+    return control_choices.size() != 1 || control_choices[0] != control_intended;
+  endfunction
+
+  function automatic bit control_may_stop_lookups();
+    foreach (control_choices[i]) begin
+      if (control_choices[i][0]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string control_text(logic [1:0] values[$]);
+    string text;
+    text = "";
+    foreach (values[i]) begin
+      if (i > 0) begin
+        text = {text, " or "};
+      end
+      text = {text, $sformatf("%0d", values[i])};
+    end
+    return text;
+  endfunction
+
+  // a CONTROL write dropped by a ring reset may still be performed until the core side is idle
+  function automatic void note_dropped(logic [RING_W-1:0] message);
+    if (!message[RING_REPLY_BIT] && message[RING_WRITE_BIT] && message[RING_HOP_LSB +: RING_HOP_W] == 0 &&
+        message[RING_ADDR_LSB +: RING_ADDR_W] == REG_CONTROL) begin
+      control_dropped.push_back(message[1:0]);
+      control_allow(message[1:0]);
+    end
+  endfunction
+
+  // A uniform draw almost never addresses this node's core registers, so a quarter of the noise does.
+  function automatic logic [RING_W-1:0] random_noise_message();
+    logic [RING_W-1:0] message;
+    message = {random32(), random32()};
+    if (chance(25)) begin
+      message[RING_REPLY_BIT] = 1'b0;
+      message[RING_HOP_LSB +: RING_HOP_W] = '0;
+      message[RING_ADDR_LSB +: RING_ADDR_W] = REG_STATUS + random_below(6);
+    end
+    return message;
+  endfunction
+
+  // A core-register reply may carry the error bit when a core reset overlaps the access, and must when the pin
+  // stayed low from the take to the reply.
   task automatic ring_record_receive();
     ring_transfer expected;
-    string alternative;
+    logic [RING_W-1:0] error_reply;
+    logic [RING_DATA_W-1:0] data;
+    logic [1:0] allowed[$];
+    bit straddled;
+    bit in_doubt;
+    bit must_error;
+    bit got_error;
+    bit matched;
+    string wanted;
     ring_received++;
     ring_last_received_cycle = cycle;
     if (ring_expected.size() == 0) begin
@@ -604,10 +700,55 @@ module sheema_rst_tb;
       return;
     end
     expected = ring_expected.pop_front();
-    if (!ring_expected_match(expected, ring_out_data)) begin
-      alternative = expected.error_allowed ? " or an error reply with data 0" : "";
-      fail($sformatf("ring: for %s expected %s%s, got %s", ring_text(expected.message), ring_text(expected.value),
-                     alternative, ring_text(ring_out_data)));
+    error_reply = ring_message(1'b1, expected.message[RING_WRITE_BIT], 1'b1, '0,
+                               expected.message[RING_ADDR_LSB +: RING_ADDR_W], '0);
+    got_error = ring_out_data === error_reply;
+    straddled = ring_out_core_falls != expected.core_falls_at_take;
+    in_doubt = expected.core_access && (straddled || expected.taken_in_core_reset || ring_out_in_core_reset);
+    must_error = expected.core_access && expected.taken_in_core_reset && !straddled && ring_out_in_core_reset;
+    matched = ((ring_out_data ^ expected.value) & expected.care) == '0;
+    if (must_error) begin
+      matched = got_error;
+    end else if (in_doubt && got_error) begin
+      matched = 1'b1;
+    end
+    if (!matched) begin
+      wanted = ring_text(must_error ? error_reply : expected.value);
+      if (in_doubt && !must_error) begin
+        wanted = {wanted, " or an error reply with data 0"};
+      end
+      fail($sformatf("ring: for %s expected %s, got %s", ring_text(expected.message), wanted,
+                     ring_text(ring_out_data)));
+      return;
+    end
+    if (got_error) begin
+      return;
+    end
+
+    // CONTROL as seen through the ring
+    data = ring_out_data[RING_DATA_W-1:0];
+    if (expected.control_read) begin
+      allowed = control_choices;
+      if (straddled) begin
+        allowed = {allowed, control_before_reset, 2'b00};
+      end
+      matched = 1'b0;
+      foreach (allowed[i]) begin
+        if (data == {30'b0, allowed[i]}) begin
+          matched = 1'b1;
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("ring: CONTROL read %08h, expected %s", data, control_text(allowed)));
+      end else if (!straddled) begin
+        control_known(data[1:0]);
+      end
+    end
+    if (expected.control_write && !straddled) begin
+      control_known(data[1:0]);
+    end
+    if (expected.control_write && straddled && !ring_out_in_core_reset) begin
+      control_allow(data[1:0]);
     end
   endtask
 
@@ -617,20 +758,27 @@ module sheema_rst_tb;
       ring_rst_n <= 1'b1;
       ring_reset_active <= 1'b0;
       ring_release_due = 1'b0;
-      ring_edges_after_release = scan_mode ? 0 : IDLE_EDGES_AFTER_RELEASE;
+      ring_edges_after_release = scan_mode ? 1 : GATED_EDGES_AFTER_RELEASE;
+      control_dropped.delete();
       ring_out_ready <= 1'b1;
       ring_in_valid <= first_ring_enable;
       ring_presented = first_ring_transfer;
       ring_in_data <= first_ring_transfer.message;
     end else if (ring_reset_active) begin
-      // writes are cleared so that a message taken just before the reset reaches the node cannot set CONTROL
+      if (ring_in_valid && ring_in_ready) begin
+        note_dropped(ring_in_data);
+      end
       ring_in_valid <= random32() % 2;
-      ring_in_data <= {random32(), random32()} & ~(48'b1 << RING_WRITE_BIT);
+      ring_in_data <= random_noise_message();
       ring_out_ready <= random32() % 2;
     end else begin
       bit ring_taken;
       if (ring_out_waiting && (ring_out_valid !== 1'b1 || ring_out_data !== ring_out_waiting_data)) begin
         fail("ring_out message dropped or changed while ring_out_ready was low");
+      end
+      if (ring_out_valid === 1'b1 && !ring_out_waiting) begin
+        ring_out_core_falls = core_falls;
+        ring_out_in_core_reset = rst_n === 1'b0;
       end
       ring_out_waiting = ring_out_valid === 1'b1 && ring_out_ready === 1'b0;
       ring_out_waiting_data = ring_out_data;
@@ -639,6 +787,8 @@ module sheema_rst_tb;
       end
       ring_taken = ring_in_valid && ring_in_ready;
       if (ring_taken) begin
+        ring_presented.taken_in_core_reset = rst_n === 1'b0;
+        ring_presented.core_falls_at_take = core_falls;
         ring_expected.push_back(ring_presented);
         ring_sent++;
         ring_last_sent_cycle = cycle;
@@ -658,13 +808,20 @@ module sheema_rst_tb;
     end
   end
 
-  // outputs idle in ring reset
+  // outputs low in ring reset, counted as for the core
   always @(posedge ring_clk) begin
     bit check;
+    string phase;
     check = 1'b0;
+    phase = "after the release";
     if (ring_reset_active) begin
-      ring_reset_edges <= ring_reset_edges + 1;
-      check = ring_reset_edges >= RING_IDLE_EDGES;
+      phase = "in reset";
+    end
+    if (ring_reset_active) begin
+      if ($realtime > ring_fall_time) begin
+        ring_reset_edges <= ring_reset_edges + 1;
+        check = ring_reset_edges >= (scan_mode ? 0 : GATED_EDGE);
+      end
     end else begin
       ring_reset_edges <= 0;
       check = ring_edges_after_release > 0;
@@ -673,7 +830,8 @@ module sheema_rst_tb;
       end
     end
     if (check && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0)) begin
-      fail($sformatf("ring reset: ring_in_ready %b ring_out_valid %b, expected low", ring_in_ready, ring_out_valid));
+      fail($sformatf("ring reset: ring_in_ready %b ring_out_valid %b, expected low (%s)", ring_in_ready,
+                     ring_out_valid, phase));
     end
   end
 
@@ -683,10 +841,9 @@ module sheema_rst_tb;
     ring_transfer transfer;
     bit error;
     logic [RING_DATA_W-1:0] value;
-    bit core_in_reset;
+    transfer = '0;
     error = 1'b0;
     value = write ? data : '0;
-    core_in_reset = address >= REG_STATUS && address <= REG_UPDATES && core_reset_active;
     case (address)
       REG_ID: begin
         error = write;
@@ -703,10 +860,16 @@ module sheema_rst_tb;
         value = {30'b0, 1'b0, committed.size() == 0};
       end
       REG_CONTROL: begin
-        if (write && !core_in_reset) begin
-          control_value = data & 32'h3;
+        value = data & 32'h3;
+        if (write) begin
+          control_intended = data[1:0];
         end
-        value = write ? data & 32'h3 : control_value;
+        if (write && !data[0]) begin
+          expect_lookup_stopped = 1'b0;
+        end
+        if (write && !data[1]) begin
+          expect_update_stopped = 1'b0;
+        end
       end
       REG_ENTRIES: begin
         error = write;
@@ -728,28 +891,30 @@ module sheema_rst_tb;
         error = 1'b1;
       end
     endcase
-    if (core_in_reset) begin
-      error = 1'b1;
-    end
     if (error) begin
       value = '0;
     end
     transfer.message = ring_message(1'b0, write, 1'b0, '0, address, data);
     transfer.value = ring_message(1'b1, write, error, '0, address, value);
     transfer.care = '1;
-    transfer.error_allowed = 1'b0;
+    transfer.core_access = address >= REG_STATUS && address <= REG_UPDATES;
+    transfer.control_read = !write && address == REG_CONTROL;
+    transfer.control_write = write && address == REG_CONTROL;
+    if (transfer.control_read) begin
+      transfer.care[RING_DATA_W-1:0] = '0;
+    end
     return transfer;
   endfunction
 
   function automatic ring_transfer ring_forward(logic [RING_W-1:0] message);
     ring_transfer transfer;
+    transfer = '0;
     transfer.message = message;
     transfer.value = message;
     if (!message[RING_REPLY_BIT]) begin
       transfer.value[RING_HOP_LSB +: RING_HOP_W] = message[RING_HOP_LSB +: RING_HOP_W] - 1;
     end
     transfer.care = '1;
-    transfer.error_allowed = 1'b0;
     return transfer;
   endfunction
 
@@ -848,9 +1013,10 @@ module sheema_rst_tb;
     end
   endtask
 
+  // The updates drain while the lookups go on, so that an engine starved of slots fails the wait.
   task automatic wait_quiet(string what);
-    random_lookups = 1'b0;
     wait_updates_quiet(what);
+    random_lookups = 1'b0;
     wait_lookups_quiet(what);
     wait_ring_quiet(what);
   endtask
@@ -1041,13 +1207,6 @@ module sheema_rst_tb;
   endtask
 
   // resets
-  function automatic bit is_core_register(logic [RING_W-1:0] message);
-    logic [RING_ADDR_W-1:0] address;
-    address = message[RING_ADDR_LSB +: RING_ADDR_W];
-    return !message[RING_REPLY_BIT] && message[RING_HOP_LSB +: RING_HOP_W] == 0 && address >= REG_STATUS &&
-           address <= REG_UPDATES;
-  endfunction
-
   function automatic void flush_core_state();
     before_reset.copy(committed);
     committed.clear();
@@ -1056,7 +1215,6 @@ module sheema_rst_tb;
     updates_in_flight.delete();
     lookup_queue.delete();
     update_queue.delete();
-    control_value = '0;
     lookups_accepted = 0;
     lookups_faulted = 0;
     updates_answered = 0;
@@ -1064,27 +1222,45 @@ module sheema_rst_tb;
     upd_rsp_waiting = 1'b0;
     expect_lookup_stopped = 1'b0;
     expect_update_stopped = 1'b0;
-    foreach (ring_expected[i]) begin
-      if (is_core_register(ring_expected[i].message)) begin
-        ring_expected[i].error_allowed = 1'b1;
-      end
+    control_before_reset = control_choices;
+    control_known(2'b00);
+    foreach (control_dropped[i]) begin
+      control_allow(control_dropped[i]);
     end
-    foreach (ring_send_queue[i]) begin
-      if (is_core_register(ring_send_queue[i].message)) begin
-        ring_send_queue[i].error_allowed = 1'b1;
-      end
-    end
-    if (is_core_register(ring_presented.message)) begin
-      ring_presented.error_allowed = 1'b1;
-    end
+    control_intended = '0;
   endfunction
 
   function automatic void flush_ring_state();
+    foreach (ring_expected[i]) begin
+      note_dropped(ring_expected[i].message);
+    end
     ring_send_queue.delete();
     ring_expected.delete();
     ring_out_waiting = 1'b0;
     scratch_value = '0;
   endfunction
+
+  function automatic void core_pin_fall();
+    rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_fall_time = $realtime;
+    core_falls++;
+    shift_active = 1'b0;
+    flush_core_state();
+  endfunction
+
+  function automatic void ring_pin_fall();
+    ring_rst_n = 1'b0;
+    ring_reset_active = 1'b1;
+    ring_fall_time = $realtime;
+    flush_ring_state();
+  endfunction
+
+  // software rewrites CONTROL after a ring reset that may have changed it
+  task automatic rewrite_control();
+    ring_push(ring_request(1'b0, REG_CONTROL, '0));
+    ring_push(ring_request(1'b1, REG_CONTROL, {30'b0, control_intended}));
+  endtask
 
   // the assertion is placed so that the release edge falls exactly the minimum length later
   function automatic real release_offset(real period, real minimum);
@@ -1103,9 +1279,7 @@ module sheema_rst_tb;
       @(posedge clk);
       #(release_offset(clk_period_ns, length));
     end
-    rst_n = 1'b0;
-    core_reset_active = 1'b1;
-    flush_core_state();
+    core_pin_fall();
     #(length - 0.001);
     core_release_due = 1'b1;
     wait (!core_reset_active);
@@ -1116,12 +1290,13 @@ module sheema_rst_tb;
       @(posedge ring_clk);
       #(release_offset(RING_PERIOD_NS, RING_RESET_MIN_NS));
     end
-    ring_rst_n = 1'b0;
-    ring_reset_active = 1'b1;
-    flush_ring_state();
+    ring_pin_fall();
     #(RING_RESET_MIN_NS - 0.001);
     ring_release_due = 1'b1;
     wait (!ring_reset_active);
+    if (control_in_doubt()) begin
+      rewrite_control();
+    end
   endtask
 
   task automatic both_reset_pulse();
@@ -1215,6 +1390,7 @@ module sheema_rst_tb;
       wait_cycles(4);
     end
     $display("FIGURE mixed_end_ns %0d", longint'($realtime));
+    wait_updates_quiet("workload mixed, a lookup offered in every cycle");
     wait_quiet("workload mixed");
     sweep_table();
     check_core_registers("workload counters");
@@ -1541,6 +1717,54 @@ module sheema_rst_tb;
     check_core_registers("core reset end");
   endtask
 
+  // Kind 0 reads ENTRIES, kind 1 reads LOOKUPS and kind 2 writes CONTROL with a value other than the one it holds.
+  // The first access after the reset reads another register, and CONTROL is then read, written and read back.
+  task automatic reset_in_core_access(int kind, longint offset, bit with_core_reset);
+    longint sent;
+    logic [1:0] written;
+    logic [1:0] rewritten;
+    logic [RING_ADDR_W-1:0] follower;
+    written = control_choices[0] ^ (2'd1 + 2'(offset % 3));
+    rewritten = 2'd1 + 2'((offset + kind) % 3);
+    follower = kind == 0 ? REG_LOOKUPS : REG_ENTRIES;
+    sent = ring_sent;
+    case (kind)
+      0: ring_push(ring_request(1'b0, REG_ENTRIES, '0));
+      1: ring_push(ring_request(1'b0, REG_LOOKUPS, '0));
+      default: ring_push(ring_request(1'b1, REG_CONTROL, {30'b0, written}));
+    endcase
+    while (ring_sent == sent) begin
+      @(posedge clk);
+    end
+    wait_cycles(int'(offset));
+    #(0.2);
+
+    // with_core_reset drops both pins in the same step, and the first transfer is set again once the core is clear
+    first_ring_enable = 1'b1;
+    first_ring_transfer = ring_request(1'b0, follower, '0);
+    if (with_core_reset) begin
+      fork
+        begin
+          core_reset_pulse(1'b0);
+          first_ring_transfer = ring_request(1'b0, follower, '0);
+        end
+        ring_reset_pulse(1'b0);
+      join
+    end else begin
+      ring_reset_pulse(1'b0);
+    end
+    first_ring_enable = 1'b0;
+
+    ring_push(ring_request(1'b0, REG_STATUS, '0));
+    ring_push(ring_request(1'b0, REG_SCRATCH, '0));
+    ring_push(ring_request(1'b0, REG_CONTROL, '0));
+    ring_push(ring_request(1'b1, REG_CONTROL, {30'b0, rewritten}));
+    ring_push(ring_request(1'b0, REG_CONTROL, '0));
+    wait_ring_quiet("core access after a reset");
+    expect_lookup_stopped = rewritten[0];
+    expect_update_stopped = rewritten[1];
+  endtask
+
   // ring reset alone
   task automatic test_ring_reset();
     longint span;
@@ -1557,7 +1781,7 @@ module sheema_rst_tb;
           first_ring_transfer = ring_request(1'b0, REG_ID, '0);
           ring_reset_pulse(1'b1);
           first_ring_enable = 1'b0;
-          if (lookups_during_ring_reset < 20) begin
+          if (lookups_during_ring_reset < 20 && !control_may_stop_lookups()) begin
             fail($sformatf("ring reset: only %0d lookups accepted during the reset", lookups_during_ring_reset));
           end
         end
@@ -1580,32 +1804,24 @@ module sheema_rst_tb;
     ring_push(ring_request(1'b1, REG_CONTROL, 32'h0));
     wait_ring_quiet("control cleared");
 
-    // a ring reset at every clock of a core register access
+    // a ring reset at every clock of a core register read and of a CONTROL write
     ring_push(ring_request(1'b0, REG_ENTRIES, '0));
     wait_ring_quiet("core access timing");
     span = ring_last_received_cycle - ring_last_sent_cycle;
     $display("core register access: %0d clk cycles from ring_in to ring_out", span);
-    for (longint offset = 0; offset <= span + 6; offset++) begin
-      longint sent;
-      sent = ring_sent;
-      ring_push(ring_request(1'b0, offset % 2 ? REG_LOOKUPS : REG_ENTRIES, '0));
-      while (ring_sent == sent) begin
-        @(posedge clk);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (longint offset = 0; offset <= span + 6; offset++) begin
+        reset_in_core_access(kind, offset, 1'b0);
       end
-      wait_cycles(int'(offset));
-      #(0.2);
-      ring_reset_pulse(1'b0);
-      ring_push(ring_request(1'b0, REG_ENTRIES, '0));
-      ring_push(ring_request(1'b0, REG_STATUS, '0));
-      ring_push(ring_request(1'b0, REG_SCRATCH, '0));
-      wait_ring_quiet("core access after ring reset");
     end
+    ring_push(ring_request(1'b1, REG_CONTROL, 32'h0));
     check_core_registers("ring reset end");
     sweep_table();
   endtask
 
   // both resets
   task automatic test_both_resets();
+    longint span;
     for (int round = 0; round < 2; round++) begin
       random_load(40, 128, 32'h80);
       ring_traffic(40, 1'b0);
@@ -1620,6 +1836,20 @@ module sheema_rst_tb;
       wait_quiet("traffic after both resets");
       ring_push(ring_request(1'b0, REG_SCRATCH, '0));
       wait_ring_quiet("scratch after both resets");
+    end
+
+    // both resets started in each clk cycle of a core register access
+    ring_push(ring_request(1'b0, REG_ENTRIES, '0));
+    wait_ring_quiet("core access timing");
+    span = ring_last_received_cycle - ring_last_sent_cycle;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (longint offset = 0; offset <= span + 6; offset++) begin
+        insert_range(32'h100 + 32'(offset) * 32'h10, 32'h108 + 32'(offset) * 32'h10);
+        wait_updates_quiet("range before both resets");
+        reset_in_core_access(kind, offset, 1'b1);
+        ring_push(ring_request(1'b1, REG_CONTROL, 32'h0));
+        check_after_core_reset("both resets in a core access");
+      end
     end
 
     // overlapping, each starting inside the other
@@ -1646,6 +1876,7 @@ module sheema_rst_tb;
     ring_push(ring_request(1'b0, REG_SCRATCH, '0));
     wait_ring_quiet("scratch after overlapping resets");
     scan_mode_resets();
+    scan_shift_reset();
   endtask
 
   // With scan_mode high each reset follows its port without the synchronizer, so the ready outputs fall one
@@ -1662,9 +1893,7 @@ module sheema_rst_tb;
       begin
         @(posedge clk);
         #(0.2);
-        rst_n = 1'b0;
-        core_reset_active = 1'b1;
-        flush_core_state();
+        core_pin_fall();
         repeat (2) @(posedge clk);
         if (lk_req_ready !== 1'b0 || upd_req_ready !== 1'b0) begin
           fail("scan_mode: lk_req_ready or upd_req_ready still high one clock after rst_n fell");
@@ -1676,9 +1905,7 @@ module sheema_rst_tb;
       begin
         @(posedge ring_clk);
         #(0.7);
-        ring_rst_n = 1'b0;
-        ring_reset_active = 1'b1;
-        flush_ring_state();
+        ring_pin_fall();
         repeat (2) @(posedge ring_clk);
         if (ring_in_ready !== 1'b0) begin
           fail("scan_mode: ring_in_ready still high one ring clock after ring_rst_n fell");
@@ -1688,6 +1915,9 @@ module sheema_rst_tb;
         wait (!ring_reset_active);
       end
     join
+    if (control_in_doubt()) begin
+      rewrite_control();
+    end
     wait_cycles(20);
     scan_mode = 1'b0;
     wait_cycles(20);
@@ -1698,11 +1928,45 @@ module sheema_rst_tb;
     check_core_registers("after scan_mode resets");
   endtask
 
+  // A shift with random data on every input leaves the core in any state, and rst_n at its minimum length must
+  // bring back an empty table.
+  task automatic scan_shift_reset();
+    int commands;
+    int lookups;
+    random_load(20, 64, 32'h80);
+    wait_quiet("before scan shift");
+    shift_active = 1'b1;
+    scan_en = 1'b1;
+    scan_mode = 1'b1;
+    shift_clocks = 1'b1;
+    commands = 0;
+    lookups = 0;
+    repeat (SHIFT_CYCLES) begin
+      @(posedge clk);
+      commands += upd_req_valid && upd_req_ready;
+      lookups += lk_req_valid && lk_req_ready;
+    end
+    $display("scan shift: %0d commands and %0d lookups taken in %0d cycles", commands, lookups, SHIFT_CYCLES);
+
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    shift_clocks = 1'b0;
+    wait_cycles(4);
+    core_reset_pulse(1'b1);
+    check_after_core_reset("after scan shift");
+
+    core_traffic(300, 60);
+    wait_quiet("traffic after scan shift");
+    sweep_table();
+    check_core_registers("after scan shift");
+  endtask
+
   // ring registers, errors, core reset during access, collisions
   task automatic test_ring();
     longint span;
     logic [RING_ADDR_W-1:0] unknown[8] = '{8'h02, 8'h0F, 8'h16, 8'h17, 8'h20, 8'h7F, 8'h80, 8'hFF};
     logic [RING_ADDR_W-1:0] read_only[6] = '{REG_ID, REG_STATUS, REG_ENTRIES, REG_LOOKUPS, REG_FAULTS, REG_UPDATES};
+    real lengths[2] = '{CORE_RESET_MIN_NS, LONG_RESET_NS};
 
     // ring-domain registers
     ring_push(ring_request(1'b0, REG_ID, '0));
@@ -1781,7 +2045,7 @@ module sheema_rst_tb;
 
     // core register accesses held in a long core reset
     fork
-      core_reset_pulse(1'b1, 400.0);
+      core_reset_pulse(1'b1, LONG_RESET_NS);
       begin
         #(10.0);
         ring_push(ring_request(1'b0, REG_STATUS, '0));
@@ -1789,6 +2053,7 @@ module sheema_rst_tb;
         ring_push(ring_request(1'b1, REG_CONTROL, 32'h1));
         ring_push(ring_request(1'b0, REG_ENTRIES, '0));
         ring_push(ring_request(1'b0, REG_SCRATCH, '0));
+        ring_push(ring_request(1'b0, REG_CONTROL, '0));
         wait_ring_quiet("access in core reset");
         if (!core_reset_active) begin
           fail("core register accesses in a 400 ns core reset outlasted it");
@@ -1798,30 +2063,36 @@ module sheema_rst_tb;
     wait_ring_quiet("access in core reset");
     check_core_registers("after core reset");
 
-    // a core reset at every clock of a core register access
+    // a core reset at every clock of a core register access, short and long, with CONTROL read after each
     ring_push(ring_request(1'b0, REG_STATUS, '0));
     wait_ring_quiet("core access timing");
     span = ring_last_received_cycle - ring_last_sent_cycle;
     $display("core register access: %0d clk cycles from ring_in to ring_out", span);
-    for (longint offset = 0; offset <= span + 4; offset++) begin
-      longint sent;
-      ring_transfer transfer;
-      sent = ring_sent;
-      transfer = offset % 2 ? ring_request(1'b1, REG_CONTROL, 32'h0) : ring_request(1'b0, REG_STATUS, '0);
-      transfer.error_allowed = 1'b1;
-      ring_push(transfer);
-      while (ring_sent == sent) begin
-        @(posedge clk);
+    foreach (lengths[l]) begin
+      for (longint offset = 0; offset <= span + 4; offset++) begin
+        longint sent;
+        sent = ring_sent;
+        if (offset % 2) begin
+          ring_push(ring_request(1'b1, REG_CONTROL, {30'b0, 2'd1 + 2'(offset / 2 % 3)}));
+        end else begin
+          ring_push(ring_request(1'b0, REG_STATUS, '0));
+        end
+        while (ring_sent == sent) begin
+          @(posedge clk);
+        end
+        wait_cycles(int'(offset));
+        #(0.2);
+        core_reset_pulse(1'b0, lengths[l]);
+        ring_push(ring_request(1'b0, REG_ENTRIES, '0));
+        wait_ring_quiet("access across core reset");
+        ring_push(ring_request(1'b0, REG_CONTROL, '0));
+        ring_push(ring_request(1'b0, REG_STATUS, '0));
+        ring_push(ring_request(1'b0, REG_LOOKUPS, '0));
+        wait_ring_quiet("access after core reset");
       end
-      wait_cycles(int'(offset));
-      #(0.2);
-      core_reset_pulse(1'b0);
-      ring_push(ring_request(1'b0, REG_ENTRIES, '0));
-      wait_ring_quiet("access across core reset");
-      ring_push(ring_request(1'b0, REG_STATUS, '0));
-      ring_push(ring_request(1'b0, REG_LOOKUPS, '0));
-      wait_ring_quiet("access after core reset");
     end
+    ring_push(ring_request(1'b1, REG_CONTROL, 32'h0));
+    wait_ring_quiet("control cleared after the sweep");
 
     // a passing message meets this node's reply with ring_out_ready low
     for (int round = 0; round < 6; round++) begin
@@ -1849,6 +2120,35 @@ module sheema_rst_tb;
       ring_push(random_ring_local());
     end
     wait_ring_quiet("random ring traffic");
+
+    // back-to-back core register reads in shuffled order, with distinct values and a busy downstream
+    insert_range(32'h100, 32'h1FF);
+    insert_range(32'h300, 32'h3FF);
+    insert_range(32'h500, 32'h5FF);
+    for (int i = 0; i < 4; i++) begin
+      push_update(4'h7, random_range(random32(), random32()));
+    end
+    for (int key = 0; key < 20; key++) begin
+      push_key(32'h80 * key);
+    end
+    wait_quiet("register values for back-to-back reads");
+    for (int round = 0; round < 12; round++) begin
+      int order[6] = '{0, 1, 2, 3, 4, 5};
+      for (int i = 5; i > 0; i--) begin
+        int j;
+        int swap;
+        j = random_below(i + 1);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      ring_push(ring_request(1'b1, REG_CONTROL, random32()));
+      foreach (order[i]) begin
+        ring_push(ring_request(1'b0, REG_STATUS + order[i], '0));
+      end
+    end
+    ring_push(ring_request(1'b1, REG_CONTROL, 32'h0));
+    wait_ring_quiet("core registers with a busy downstream");
     ring_out_ready_percent = 100;
     check_core_registers("ring end");
   endtask
@@ -1902,7 +2202,22 @@ module sheema_rst_tb;
     before_reset = new;
     $display("test %s seed %0d clk %0.3f ns", test_name, seed, clk_period_ns);
 
-    // random start with both resets held
+    // The design's assertions judge flops that hold random values until the first reset has cleared them.
+    $assertoff;
+
+    // random start: both resets held, every input random, and CONTROL unknown until rewritten
+    lk_req_valid = random32() % 2;
+    lk_req_addr = {random32(), random32()};
+    lk_req_tag = random32();
+    lk_rsp_ready = random32() % 2;
+    upd_req_valid = random32() % 2;
+    upd_req_data = random128();
+    upd_rsp_ready = random32() % 2;
+    ring_in_valid = random32() % 2;
+    ring_in_data = random_noise_message();
+    ring_out_ready = random32() % 2;
+    scan_in = random32();
+    control_choices = '{2'd0, 2'd1, 2'd2, 2'd3};
     fork
       begin
         #(CORE_RESET_MIN_NS - 0.001);
@@ -1914,7 +2229,9 @@ module sheema_rst_tb;
       end
     join
     wait (!core_reset_active && !ring_reset_active);
+    rewrite_control();
     wait_cycles(4);
+    $asserton;
 
     case (test_name)
       "workload": test_workload();
