@@ -495,7 +495,8 @@ accepted as soon as ready rises.
 After a core reset the table is empty, all lookups fault, and CONTROL, ENTRIES and the counters are
 zero. After a ring reset SCRATCH is zero, and CONTROL holds either its old value or the value of a
 CONTROL write that the ring reset dropped. At power-up both resets must be applied with both clocks
-running.
+running. The assertions in the RTL hold only once both resets have been applied, because before that
+the flops that they read hold their power-up values.
 
 Scan
 ====

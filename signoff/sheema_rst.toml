@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/sheema_rst.v"
-odb = "build/pnr/final.odb"
-gds = "build/pnr/final.gds"
+odb = "build/pnr/10_final.odb"
+gds = "build/pnr/10_final.gds"
 
 [platform]
 lef = [
@@ -18,6 +18,30 @@ gds = [
   "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
   "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
   "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds",
+]
+
+# Activity comes from the mixed window of the workload run, where lookups and updates overlap. The feed points
+# repeat build/pnr/feed_points.toml from the power grid stage, and make signoff stops if the two differ.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "mixed_start_ns"
+to_ns = "mixed_end_ns"
+sources.VDD = [
+  ["M7", 27.536, 29.700], ["M7", 27.536, 84.780], ["M7", 77.456, 29.700], ["M7", 77.456, 84.780],
+  ["M7", 127.376, 29.700], ["M7", 127.376, 84.780], ["M7", 177.296, 29.700], ["M7", 177.296, 84.780],
+  ["M7", 227.216, 29.700], ["M7", 227.216, 84.780], ["M7", 277.136, 29.700], ["M7", 277.136, 84.780],
+  ["M7", 327.056, 29.700], ["M7", 327.056, 84.780], ["M7", 376.976, 29.700], ["M7", 376.976, 84.780],
+  ["M7", 426.896, 29.700], ["M7", 426.896, 84.780], ["M7", 476.816, 29.700], ["M7", 476.816, 84.780],
+  ["M7", 526.736, 29.700], ["M7", 526.736, 84.780],
+]
+sources.VSS = [
+  ["M7", 52.496, 29.700], ["M7", 52.496, 84.780], ["M7", 102.416, 29.700], ["M7", 102.416, 84.780],
+  ["M7", 152.336, 29.700], ["M7", 152.336, 84.780], ["M7", 202.256, 29.700], ["M7", 202.256, 84.780],
+  ["M7", 252.176, 29.700], ["M7", 252.176, 84.780], ["M7", 302.096, 29.700], ["M7", 302.096, 84.780],
+  ["M7", 352.016, 29.700], ["M7", 352.016, 84.780], ["M7", 401.936, 29.700], ["M7", 401.936, 84.780],
+  ["M7", 451.856, 29.700], ["M7", 451.856, 84.780], ["M7", 501.776, 29.700], ["M7", 501.776, 84.780],
+  ["M7", 551.696, 29.700], ["M7", 551.696, 84.780],
 ]
 
 [[macro]]
