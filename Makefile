@@ -10,7 +10,7 @@ include tb/bench.mk
 include flow/checks.mk
 include flow/backend.mk
 include flow/ci.mk
--include flow/signoff.mk
+include flow/signoff.mk
 
 help:
 	@echo "make bench      testbench runs on the RTL (Verilator)"
