@@ -27,21 +27,10 @@ if {$::env(PLACE_STEP) eq "global"} {
   exit
 }
 
-# port buffers
-# buffer_ports skips the scan controls, which the SDC holds by case analysis, so they get theirs by hand.
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-foreach port {scan_en scan_mode} {
-  insert_buffer -net [get_nets $port] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_port_buffer -net_name ${port}_buffered
-}
-
 # electrical repair
-# repair_design leaves nets that case analysis holds constant, and scan_en reaches every scan flop, so the case
-# analysis is lifted while the nets are repaired.
 global_connect
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
 foreach tie [list $tie_low $tie_high] {
   lassign $tie cell port
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
