@@ -94,3 +94,13 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - 0
      - 5,870
      - First clock tree, routing and GDS
+   * - route 2
+     - place 6 (38,510 cells after the tree and repair)
+     - routed, GDS, extracted
+     - -41.8
+     - -2,117
+     - -9.4 (FF)
+     - 0
+     - 0
+     - 5,900
+     - Routed design of the current RTL

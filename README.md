@@ -14,23 +14,26 @@ the north edge and the update, ring and scan pins on the south edge.
 ## Status
 
 The design is not signed off. The RTL, the testbench and the flow through placement are complete at
-full size, and placement meets its timing target with ideal clocks. The clock tree, routing, the GDS and
-the whole `signoff` run are not done yet, so every layout target below that needs them is open.
+full size, and placement meets its timing target with ideal clocks. The clock tree, routing and the GDS
+run (run route 2) and miss setup by 41.8 ps and hold by 9.4 ps after extraction. The whole `signoff`
+run has been made only on an older routed database (run backend 1), and its misses stand in
+`signoff/pending`.
 
 | target (statement of work) | limit | measured | run and commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps | placed WNS -17.4 ps, TNS -282 ps, ideal clocks | place 6, 3eead6c |
+| core clock at SS, 0.63 V, 100 C | 909 ps | placed WNS -17.4 ps (ideal clocks); routed and extracted WNS -41.8 ps, TNS -2,117 ps | place 6 and route 2, 3eead6c |
+| hold at FF | 0 ps slack | routed and extracted -9.4 ps | route 2, 3eead6c |
 | ring clock, scan shift clock | 5 ns, 10 ns | constrained; not timed after the clock tree | open |
 | lookup rate | 1.1 G lookups/s | 1000 lookups per 1,000 cycles, 1.1 G/s at 909 ps | bench `test=workload`, 9e11b87 |
 | lookup latency without contention | at most 13 cycles | 13 cycles | bench `test=workload`, 9e11b87 |
 | port budgets (lookup 40%, update 50%, ring 45%) | as stated | in both SDC files; the early sign-off check passes | CI, 9e11b87 |
 | modes, full scan, clock gating | func and shift | 9 chains (8 on `clk`, 1 on `ring_clk`), 6,260 flops; 35 clock gates | place 6, 3eead6c |
-| SLVT share | at most 35% | 7.3% of 34,757 cells | place 6, 3eead6c |
+| SLVT share | at most 35% | 9.4% of 38,510 cells after routing | route 2, 3eead6c |
 | outline and utilization | 5:1, 52% | core 554.7 x 110.2 um, 52.0% | place 6, 3eead6c |
 | pin edges, macro order and orientation | as planned | 561 checks pass | CI, 9e11b87 |
-| layers M1 to M7 only | no M8, M9, V7, V8 | reduced technology in use; no GDS yet | open |
-| static IR drop per rail | 3% | not run | open |
-| DRC and LVS | no class beyond a stock block's | not run | open |
+| layers M1 to M7 only | no M8, M9, V7, V8 | no shape above M7 in the GDS; router violations 0 | route 2, 3eead6c |
+| static IR drop per rail | 3% | 3.23% VDD, 3.30% VSS at TT with the workload's power | signoff on backend 1 (older netlist) |
+| DRC and LVS | no class beyond a stock block's | pass on the older routed database | signoff on backend 1 |
 | placed cells | about 50,000 planned | 34,757 standard cells; the plan's size is corrected to this | place 6, 3eead6c |
 
 Figures that rest on the SRAMs' typical-only Liberty view are estimates.
