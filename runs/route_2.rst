@@ -49,7 +49,17 @@ bound of two core periods allows for it. The clock tree gives the SRAM clocks an
 insertion delay stays near 700 ps at SS, and the hold misses of up to 9.4 ps at FF were not
 repaired after extraction.
 
-Not run on this database: the whole ``signoff`` run, the shift mode, the IR drop and the
-scan shift simulation.
+A partial ``signoff`` run on this database (``--only timing,routing,placement,macros,grid``)
+gave SIGNOFF FAIL. Placement, grid, macros, parasitics, corners, routing, sdc, constrained and
+exceptions passed. Slack and electrical were open as listed in ``signoff/pending``, and clocks
+failed on one port register::
+
+   fail setup/func/SS: -0.041784 ns (at least 0), lookup.root.separators[0][67]$_DFFE_PP_/QN to lookup.l1_ram.macro/addr_in[4]; 131 of 15221 endpoints miss
+   fail hold/func/FF: -0.009418 ns (at least 0), lookup.stage8_leaf_bank[0]$_DFF_P_/QN to lookup.leaf_ram_0.macro/ce_in; 35 of 15215 endpoints miss
+   fail slew/func/SS: 6319 pins over; worst lookup.root.separators[0][432]$_DFFE_PP_/SE 144.5 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.064323 ns (at most 0.04545), lookup.queue.read_select[5]$_SDFFE_PP0P_/CLK at 0.5956, mean 0.6599
+
+Not run on this database: the function, logic, power, IR, DRC and LVS checks of ``signoff``, and
+the scan shift simulation.
 
 .. image:: route_2.png

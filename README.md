@@ -13,10 +13,11 @@ the north edge and the update, ring and scan pins on the south edge.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the flow through placement are complete at
+The design is not signed off.
 full size, and placement meets its timing target with ideal clocks. The clock tree, routing and the GDS
-run (run route 2) and miss setup by 41.8 ps and hold by 9.4 ps after extraction. The whole `signoff`
-run has been made only on an older routed database (run backend 1), and its misses stand in
+run (run route 2) and miss setup by 41.8 ps and hold by 9.4 ps after extraction. A partial `signoff`
+run on that database failed on clock port skew and left slack and electrical open (run route 2), the
+whole run has been made only on an older routed database (run backend 1), and every miss stands in
 `signoff/pending`.
 
 | target (statement of work) | limit | measured | run and commit |
