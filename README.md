@@ -13,7 +13,7 @@ the north edge and the update, ring and scan pins on the south edge.
 
 ## Status
 
-The design is not signed off.
+The design is not signed off. The RTL, the testbench and the flow through placement are complete at
 full size, and placement meets its timing target with ideal clocks. The clock tree, routing and the GDS
 run (run route 2) and miss setup by 41.8 ps and hold by 9.4 ps after extraction. A partial `signoff`
 run on that database failed on clock port skew and left slack and electrical open (run route 2), the
