@@ -43,8 +43,8 @@ module root_node
   logic [ROOT_KEYS-1:0]     before_removed;
   logic [ROOT_IDX_W:0]      removed_separator;
 
-  logic key_write;
-  logic key_clk;
+  logic [ROOT_KEYS-1:0] key_write;
+  logic [ROOT_KEYS-1:0] key_clk;
 
   // compare against every separator at once
   always_comb begin
@@ -189,19 +189,31 @@ module root_node
     endcase
   end
 
-  // separator bank on its own gated clock
-  assign key_write = write && (write_op == ROOT_INSERT || write_op == ROOT_REMOVE || write_op == ROOT_SET_SEP);
-
-  clock_gate key_gate (
-    .clk(clk),
-    .enable(key_write),
-    .test_enable(test_enable),
-    .gated_clk(key_clk)
-  );
-
-  always_ff @(posedge key_clk) begin
+  // one gated clock per separator
+  // A write clocks only the separators that it changes. The gate per separator also keeps each gated branch of
+  // the clock tree down to 32 flops, where a single gate for the whole bank put four buffer levels behind it.
+  always_comb begin
     for (int i = 0; i < ROOT_KEYS; i++)
-      separators[i] <= separators_next[i];
+      key_write[i] = write && ((write_op == ROOT_INSERT && !before_position[i + 1]) ||
+                               (write_op == ROOT_REMOVE && !before_removed[i]) ||
+                               (write_op == ROOT_SET_SEP && at_position[i]));
+  end
+
+  for (genvar i = 0; i < ROOT_KEYS; i++) begin : key_gates
+    clock_gate gate (
+      .clk(clk),
+      .enable(key_write[i]),
+      .test_enable(test_enable),
+      .gated_clk(key_clk[i])
+    );
+
+    logic [KEY_W-1:0] separator;
+
+    always_ff @(posedge key_clk[i]) begin
+      separator <= separators_next[i];
+    end
+
+    assign separators[i] = separator;
   end
 
   always_ff @(posedge clk) begin

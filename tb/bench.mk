@@ -10,6 +10,7 @@ BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.jso
 BENCH_MODELS := models/fakeram_256x128.v models/fakeram7_64x256.v tb/icg_cell.sv
 
 $(BENCH_BINARY): design.json $(wildcard rtl/*.sv models/*.v tb/*.sv)
+	mkdir -p $(BENCH_DIR)/obj
 	verilator --binary --timing -j 2 --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	  -DFUNCTIONAL --x-initial unique --x-assign unique \

@@ -183,6 +183,7 @@ module sheema_rst_tb;
   int ring_reset_edges = 0;
   int ring_edges_after_release = 0;
   bit shift_active = 1'b0;
+  bit ring_shift_active = 1'b0;
   bit shift_clocks = 1'b0;
   bit first_lookup_enable = 1'b0;
   bit first_update_enable = 1'b0;
@@ -764,7 +765,7 @@ module sheema_rst_tb;
       ring_in_valid <= first_ring_enable;
       ring_presented = first_ring_transfer;
       ring_in_data <= first_ring_transfer.message;
-    end else if (ring_reset_active) begin
+    end else if (ring_reset_active || ring_shift_active) begin
       if (ring_in_valid && ring_in_ready) begin
         note_dropped(ring_in_data);
       end
@@ -1253,6 +1254,7 @@ module sheema_rst_tb;
     ring_rst_n = 1'b0;
     ring_reset_active = 1'b1;
     ring_fall_time = $realtime;
+    ring_shift_active = 1'b0;
     flush_ring_state();
   endfunction
 
@@ -1928,14 +1930,16 @@ module sheema_rst_tb;
     check_core_registers("after scan_mode resets");
   endtask
 
-  // A shift with random data on every input leaves the core in any state, and rst_n at its minimum length must
-  // bring back an empty table.
+  // A shift with random data on every input leaves both domains in any state, and both resets at their minimum
+  // length must bring back an empty table and an idle ring node. The ring port carries chain data during the
+  // shift, so it is driven at random and not judged until ring_rst_n falls.
   task automatic scan_shift_reset();
     int commands;
     int lookups;
     random_load(20, 64, 32'h80);
     wait_quiet("before scan shift");
     shift_active = 1'b1;
+    ring_shift_active = 1'b1;
     scan_en = 1'b1;
     scan_mode = 1'b1;
     shift_clocks = 1'b1;
@@ -1952,7 +1956,7 @@ module sheema_rst_tb;
     scan_mode = 1'b0;
     shift_clocks = 1'b0;
     wait_cycles(4);
-    core_reset_pulse(1'b1);
+    both_reset_pulse();
     check_after_core_reset("after scan shift");
 
     core_traffic(300, 60);
