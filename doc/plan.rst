@@ -145,6 +145,11 @@ results selects the child pointer through a one-hot AND-OR mux. Moving the compa
 request register was tried and dropped, because the key arrives at 40% of the period and fans out to
 31 comparators, which left too little of the cycle (placement run 5 in ``runs/``).
 
+Each separator has a clock gate of its own. An insert or a remove clocks the separators at and above
+its position, and a separator update clocks one separator only. A single gate for the 992 separator
+flops put four buffer levels behind it in the clock tree, and the tree builder delayed the rest of the
+tree to match (run route 2 in ``runs/``).
+
 Each slot carries a lookup flag, a probe flag and an empty flag down the pipeline. A slot that enters the
 root compare while the root count is zero is marked empty. It enables no SRAM and returns a fault. At
 L3 only the bank named by pointer bit 8 is enabled, and in the leaf group only the bank named by bits
@@ -604,7 +609,10 @@ one on ``ring_clk``, stitched by location after placement. No chain crosses a do
 first stage of a synchronizer. The clock gates take ``scan_en`` as their test enable, and all gated
 clocks, the macro clocks included, run during shift. The macros are written with shift data during
 shift, and a core reset is needed after a scan test. The scan ports stand in the RTL, with ``scan_out``
-tied low until stitching.
+tied low until stitching. ``scan_en`` reaches about 6,300 scan enables and ``scan_mode`` the reset
+bypass muxes through buffer trees that placement builds. Both are constant under the case analysis of
+either mode, so the repair that builds them runs with the case analysis lifted. Every other port that
+switches meets one buffer at its pin.
 
 Partition
 =========
@@ -760,8 +768,15 @@ channel. The SRAM clock pins hang on the same tree as the flops and arrive about
 flops that drive them. Each macro input needs 50 x 1.1 = 55 ps of hold plus 8 ps of uncertainty, on about
 2,750 inputs (18 x 138 + 264). The early macro clock covers 40 ps of that, the launching flop and wire
 cover the rest, and hold buffers are the fallback. The 40 ps is taken from the compare paths, which have
-the margin shown under Cycle budgets. ``ring_clk`` enters on the south edge and serves the ring node
-under the ``ring_`` pins.
+the margin shown under Cycle budgets. The L1 macro is the exception. Its address comes from the root
+compare, the longest path of the block, so its clock leads by 20 ps and hold buffers cover its write
+inputs. ``ring_clk`` enters on the south edge and serves the ring node under the ``ring_`` pins.
+
+The tree builder makes the tree below each tap, and the flow then balances the taps. Each tap whose
+mean register arrival lies more than 12 ps before that of the latest tap gets delay buffers ahead of it,
+against the latest tap as first measured. Sign-off holds every register on a port path within 5% of the
+period (45 ps) of the mean of those registers, so each such register on the ungated tree that lies more
+than 20 ps from the mean is moved to a tree driver within 30 um that brings it nearer.
 
 Power grid
 ==========

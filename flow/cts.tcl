@@ -184,9 +184,11 @@ foreach pair $macro_gates {
 }
 
 # tap balance
-# The tree builder leaves the taps' mean register arrivals up to 90 ps apart at SS. Each round puts one delay
-# buffer ahead of every tap whose registers come more than 12 ps before those of the latest tap. The parasitics
-# are estimated afresh every round, because the estimate does not follow edits made through the database.
+# The tree builder leaves the taps' mean register arrivals up to 110 ps apart at SS. Each round puts one delay
+# buffer ahead of every tap whose registers come more than 12 ps before those of the latest tap as first
+# measured. That target stays fixed, because a target taken afresh each round kept rising and added 70 ps to the
+# whole tree. The parasitics are estimated afresh every round, because the estimate does not follow edits made
+# through the database.
 set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set balance_tolerance 12.0
 set delays [lrepeat [llength $taps] 0]
@@ -203,8 +205,8 @@ for {set round 0} {$round < 10} {incr round} {
   }
   if {$round == 0} {
     set means_before $means
+    set latest [tcl::mathfunc::max {*}[lsearch -all -inline -not -exact $means {}]]
   }
-  set latest [tcl::mathfunc::max {*}[lsearch -all -inline -not -exact $means {}]]
   set early 0
   foreach tap $taps mean $means index [lsearch -all $taps *] {
     if {$mean eq {} || $mean >= $latest - $balance_tolerance} {
@@ -247,10 +249,39 @@ foreach tap $taps before $means_before count $delays {
 }
 close $tap_report
 
+# tree driver for a clock input
+# The input moves to the tree driver within reach whose arrival, plus the delay from the present driver to the
+# measured pin, brings that pin closest to the target. The input stays where it is when no driver does better.
+proc hang_on_tree {iterm pin target drivers reach} {
+  set present [get_pins [[[[$iterm getNet] getFirstOutput] getInst] getName]/Y]
+  set arrival [get_property $pin arrival_max_rise]
+  set wanted [expr {$target - ($arrival - [get_property $present arrival_max_rise])}]
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  set best_error [expr {abs($arrival - $target)}]
+  foreach driver $drivers {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
+      continue
+    }
+    set error [expr {abs([get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise] - $wanted)}]
+    if {$error < $best_error} {
+      set best $driver
+      set best_error $error
+    }
+  }
+  if {$best ne {}} {
+    $iterm disconnect
+    $iterm connect [$best getNet]
+  }
+  return $best
+}
+
 # macro clocks ahead of their registers
-# Each gate then moves to the tree driver within 40 um whose arrival, plus the gate's own delay as measured on its
-# present driver, brings the SRAM clock closest to 40 ps ahead of the mean clock of the registers that drive the
-# SRAM's inputs. A second pass corrects for the gate delay on the new driver.
+# Each gate then moves to the tree driver within 40 um that brings the SRAM clock closest to 40 ps ahead of the
+# mean clock of the registers that drive the SRAM's inputs. A second pass corrects for the gate delay on the new
+# driver. The root compare into the L1 address is the longest path of the block, so the L1 SRAM leads by 20 ps
+# only, and its other inputs take hold buffers instead.
 set tree_drivers [clock_buffers $clock_net]
 set reach [expr {40 * $dbu}]
 for {set pass 0} {$pass < 2} {incr pass} {
@@ -266,29 +297,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
       }
     }
     set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-    set gate_input [$gate findITerm CLK]
-    set driver_pin [get_pins [[[[$gate_input getNet] getFirstOutput] getInst] getName]/Y]
-    set gate_delay [expr {[get_property [get_pins $macro_name/clk] arrival_max_rise] - \
-      [get_property $driver_pin arrival_max_rise]}]
-    set wanted [expr {$mean - $macro_advance - $gate_delay}]
-    lassign [$gate_input getAvgXY] found gate_x gate_y
-    set best {}
-    foreach driver $tree_drivers {
-      lassign [$driver getAvgXY] found driver_x driver_y
-      if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) > $reach} {
-        continue
-      }
-      set error [expr {abs([get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise] - $wanted)}]
-      if {$best eq {} || $error < $best_error} {
-        set best $driver
-        set best_error $error
-      }
-    }
-    if {$best eq {}} {
-      error "no clock tree driver within [expr {$reach / $dbu}] um of $macro_name"
-    }
-    $gate_input disconnect
-    $gate_input connect [$best getNet]
+    set advance [expr {[[$macro getMaster] getName] eq "fakeram7_64x256" ? 20.0 : $macro_advance}]
+    hang_on_tree [$gate findITerm CLK] [get_pins $macro_name/clk] [expr {$mean - $advance}] $tree_drivers $reach
     lappend hookups [list $macro_name $mean]
   }
 }
@@ -323,6 +333,80 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 detailed_placement
+estimate_parasitics -placement
+
+# port registers
+# Sign-off holds the clock of every register on a port path within 5% of the period (45 ps) of their mean at every
+# corner. Each such register on the free tree of clk that lies more than 20 ps from the mean moves to the tree
+# driver within 30 um that brings it nearest the mean, with at most four added loads a driver. Registers behind a
+# clock gate stay on their gate.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend inputs $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend outputs $port
+  }
+}
+set port_pins {}
+foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_pins [get_property $path_end endpoint]
+}
+foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1000 \
+    -unique_paths_to_endpoint] {
+  lappend port_pins [get_property $path_end startpoint]
+}
+set tree_drivers [clock_buffers $clock_net]
+set tree_nets {}
+foreach driver $tree_drivers {
+  dict set tree_nets [[$driver getNet] getName] 0
+}
+set port_registers {}
+foreach pin $port_pins {
+  if {![string match *_p_Pin $pin]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  if {[dict exists $tree_nets [[$clock_iterm getNet] getName]]} {
+    dict set port_registers [$inst getName] $clock_iterm
+  }
+}
+set port_reach [expr {30 * $dbu}]
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {name clock_iterm} $port_registers {
+    lappend arrivals [get_property [get_pins $name/CLK] arrival_max_rise]
+  }
+  set port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set moved 0
+  dict for {name clock_iterm} $port_registers {
+    if {abs([get_property [get_pins $name/CLK] arrival_max_rise] - $port_mean) <= 20.0} {
+      continue
+    }
+    set open_drivers {}
+    foreach driver $tree_drivers {
+      if {[dict get $tree_nets [[$driver getNet] getName]] < 4} {
+        lappend open_drivers $driver
+      }
+    }
+    set chosen [hang_on_tree $clock_iterm [get_pins $name/CLK] $port_mean $open_drivers $port_reach]
+    if {$chosen ne {}} {
+      dict incr tree_nets [[$chosen getNet] getName]
+      incr moved
+    }
+  }
+  puts [format "port registers %d, mean %.1f ps, spread %.1f ps, moved %d" [dict size $port_registers] $port_mean \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $moved]
+}
 estimate_parasitics -placement
 
 # skew and insertion before repair

@@ -23,6 +23,20 @@ if {$::env(PLACE_STEP) eq "global"} {
   global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
   global_connect
 
+  # port buffers
+  # Every port that switches meets one buffer at its pin, so the logic behind it sees a known driver and load.
+  buffer_ports -inputs -outputs
+
+  # scan control trees
+  # The scan controls are constant under both modes' case analysis, so a repair would leave their 6,300 loads
+  # on the bare port. The case analysis is lifted while the nets are repaired. This runs here, in a session of
+  # its own, because after the case analysis was set again, check_setup at the end of the detailed step listed
+  # the tied SRAM inputs as unconstrained endpoints, which a fresh session does not.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  estimate_parasitics -placement
+  repair_design
+  global_connect
+
   write_db $::env(OUT_ODB)
   exit
 }
