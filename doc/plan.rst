@@ -774,9 +774,12 @@ inputs. ``ring_clk`` enters on the south edge and serves the ring node under the
 
 The tree builder makes the tree below each tap, and the flow then balances the taps. Each tap whose
 mean register arrival lies more than 12 ps before that of the latest tap gets delay buffers ahead of it,
-against the latest tap as first measured. Sign-off holds every register on a port path within 5% of the
-period (45 ps) of the mean of those registers, so each such register on the ungated tree that lies more
-than 20 ps from the mean is moved to a tree driver within 30 um that brings it nearer.
+against the latest tap as first measured. A register clock gate whose registers lie more than 15 ps
+from the mean of all registers is moved to a tree driver within 30 um that brings them nearer. Sign-off
+holds every register on a port path within 5% of the period (45 ps) of the mean of those registers, so
+each such register on the ungated tree that lies more than 20 ps from the mean is moved in the same way.
+The clock nets are routed on M5 to M7, the layers for which the tree is estimated. On M4 the trunk wire
+to the west tap took 88 ps at FF instead of the 25 ps estimated (run route 3).
 
 Power grid
 ==========
@@ -788,6 +791,33 @@ layer over the macros, and M7, which carries few signals, takes the heavier stra
 VDD and VSS are fed at points on their M7 straps. The points lie at a pitch of 50 um along the length,
 in two rows at one quarter and three quarters of the core height, with the VSS points offset by 25 um
 from the VDD points. They stand for the bump plan of the package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - reason
+   * - M5
+     - 0.12 um, one of each net every 2.7 um
+     - a row end at a macro halo lies at most 2.6 um of rail from a strap of its net
+   * - M6
+     - 0.288 um at a pitch of 4.32 um, 17.8% of the tracks
+     - the lengthwise signals over the macros keep the rest
+   * - M7
+     - 0.544 um, one of each net every 9.984 um
+     - every feed point lies within 1 um of a strap of its net
+   * - M7 at the feed points
+     - two more straps of the net, 1.152 um to each side of the fed strap
+     - a single fed strap carried the whole feed current to the M6 crossings
+   * - V6
+     - cuts on a 78 nm pitch, 4 by 7 at each crossing
+     - the default array stands 34 nm apart against the 45 nm of the deck
+
+With one strap at each feed point, 3 by 2 V6 cuts and M5 every 5.4 um, sign-off read 3.31% on VDD and
+3.25% on VSS (run route 2). Setting the resistance of one layer at a time to nearly zero showed M7
+(13.5 mV of 23.2 mV) and M6 (10.0 mV) as the largest parts. The grid above read 2.35% and 2.42% with
+the project's own IR report on the same placement and power.
 
 IR budget
 ---------

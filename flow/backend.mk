@@ -4,6 +4,8 @@ cts: $(PNR_DIR)/7_cts.odb
 
 route: $(PNR_DIR)/9_route.odb
 
+eco: $(PNR_DIR)/9_eco.odb
+
 final: $(PNR_DIR)/10_final.gds
 
 $(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_place.odb flow/cts.tcl $(SDC_FUNC)
@@ -18,9 +20,14 @@ $(PNR_DIR)/9_route.odb: $(PNR_DIR)/8_grt.odb flow/route.tcl
 	$(call run_stage,IN_ODB=$< OUT_ODB=$@ REPORT_DIR=$(PNR_REPORTS) SDC_FILE=$(SDC_FUNC) ROUTE_STEP=detail \
 	  $(OPENROAD) -no_splash -exit flow/route.tcl,9_route)
 
-$(PNR_DIR)/10_final.odb $(PNR_DIR)/10_final.gds &: $(PNR_DIR)/9_route.odb flow/finish.tcl $(PLATFORM_FILES)
+# The repair after extraction works on both modes at both corners and routes only the nets that it changed.
+$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/9_route.odb flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$(call run_stage,IN_ODB=$< OUT_ODB=$@ REPORT_DIR=$(PNR_REPORTS) SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+	  $(OPENROAD) -no_splash -exit flow/eco.tcl,9_eco)
+
+$(PNR_DIR)/10_final.odb $(PNR_DIR)/10_final.gds &: $(PNR_DIR)/9_eco.odb flow/finish.tcl $(PLATFORM_FILES)
 	$(call run_stage,IN_ODB=$< OUT_ODB=$(PNR_DIR)/10_final.odb OUT_DEF=$(PNR_DIR)/10_final.def \
 	  OUT_GDS=$(PNR_DIR)/10_final.gds OUT_SPEF=$(PNR_DIR)/10_final.spef REPORT_DIR=$(PNR_REPORTS) \
 	  SDC_FILE=$(SDC_FUNC) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/finish.tcl,10_final)
 
-.PHONY: cts route final
+.PHONY: cts route eco final

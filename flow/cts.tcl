@@ -251,10 +251,10 @@ close $tap_report
 
 # tree driver for a clock input
 # The input moves to the tree driver within reach whose arrival, plus the delay from the present driver to the
-# measured pin, brings that pin closest to the target. The input stays where it is when no driver does better.
-proc hang_on_tree {iterm pin target drivers reach} {
+# measured arrival, brings that arrival closest to the target. The input stays where it is when no driver does
+# better.
+proc hang_on_tree {iterm arrival target drivers reach} {
   set present [get_pins [[[[$iterm getNet] getFirstOutput] getInst] getName]/Y]
-  set arrival [get_property $pin arrival_max_rise]
   set wanted [expr {$target - ($arrival - [get_property $present arrival_max_rise])}]
   lassign [$iterm getAvgXY] found x y
   set best {}
@@ -298,7 +298,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
     set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
     set advance [expr {[[$macro getMaster] getName] eq "fakeram7_64x256" ? 20.0 : $macro_advance}]
-    hang_on_tree [$gate findITerm CLK] [get_pins $macro_name/clk] [expr {$mean - $advance}] $tree_drivers $reach
+    hang_on_tree [$gate findITerm CLK] [get_property [get_pins $macro_name/clk] arrival_max_rise] \
+      [expr {$mean - $advance}] $tree_drivers $reach
     lappend hookups [list $macro_name $mean]
   }
 }
@@ -334,6 +335,44 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+
+# register clock gates
+# The tree builder leaves the registers behind the separator clock gates up to 90 ps apart at FF, which turns the
+# separator shifts and scan paths between them into hold misses. Each register clock gate whose registers' mean
+# arrival lies more than 15 ps from the mean of all registers moves to the tree driver within 30 um that brings
+# it nearest, in two passes.
+set gate_reach [expr {30 * $dbu}]
+set macro_gate_names {}
+foreach pair $macro_gates {
+  lappend macro_gate_names [[lindex $pair 1] getName]
+}
+set tree_drivers [clock_buffers $clock_net]
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  set all_arrivals [register_arrivals $clock_net]
+  set register_mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+  set moved 0
+  set gate_count 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $macro_gate_names} {
+      continue
+    }
+    set clock_input [$inst findITerm CLK]
+    if {[lsearch -exact [lmap driver $tree_drivers {$driver getNet}] [$clock_input getNet]] < 0} {
+      continue
+    }
+    incr gate_count
+    set arrivals [register_arrivals [[$inst findITerm GCLK] getNet]]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {abs($mean - $register_mean) <= 15.0} {
+      continue
+    }
+    if {[hang_on_tree $clock_input $mean $register_mean $tree_drivers $gate_reach] ne {}} {
+      incr moved
+    }
+  }
+  puts [format "register clock gates %d, register mean %.1f ps, moved %d" $gate_count $register_mean $moved]
+}
 
 # port registers
 # Sign-off holds the clock of every register on a port path within 5% of the period (45 ps) of their mean at every
@@ -398,7 +437,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
         lappend open_drivers $driver
       }
     }
-    set chosen [hang_on_tree $clock_iterm [get_pins $name/CLK] $port_mean $open_drivers $port_reach]
+    set chosen [hang_on_tree $clock_iterm [get_property [get_pins $name/CLK] arrival_max_rise] $port_mean \
+      $open_drivers $port_reach]
     if {$chosen ne {}} {
       dict incr tree_nets [[$chosen getNet] getName]
       incr moved

@@ -11,7 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
+# Each net gets an M5 strap every 2.7 um, because rows stop 2.16 um short of each macro and at a 5.4 um pitch
+# a row end could lie 4.8 um of rail from the nearest strap of its net.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $::env(M6_STRAP_WIDTH) -pitch $::env(M6_STRAP_PITCH) -offset 1.0 \
   -spacing [expr {$::env(M6_STRAP_PITCH) / 2 - $::env(M6_STRAP_WIDTH)}] -snap_to_grid
 
@@ -19,14 +21,28 @@ add_pdn_stripe -grid core -layer M6 -width $::env(M6_STRAP_WIDTH) -pitch $::env(
 # lies within 1 um of every feed point of the 50 um plan along the whole strip.
 set m7_width 0.544
 set m7_pitch 9.984
+set m7_offset 5.4
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-  -pitch $m7_pitch -offset 5.4 -starts_with POWER -snap_to_grid
+  -pitch $m7_pitch -offset $m7_offset -starts_with POWER -snap_to_grid
+
+# feed bundles
+# The feed points lie on every fifth M7 strap of a net. Each of these gets a strap of its net 18 tracks to
+# either side, because alone it would carry a feed point's whole current along M7 to the nearest M6
+# crossings. The side straps stand no closer so that the fed strap stays the one nearest each planned point,
+# which drifts up to 0.47 um from it along the strip.
+set feed_pitch [expr {5 * $m7_pitch}]
+foreach side {-1.152 1.152} {
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$feed_pitch / 2 - $m7_width}] \
+    -pitch $feed_pitch -offset [expr {$m7_offset + 2 * $m7_pitch + $side}] -starts_with POWER -snap_to_grid
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# pdngen puts the V6 cuts 34 nm apart and the deck asks for 45.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+# pdngen puts the V6 cuts 34 nm apart and the deck asks for 45, so the cuts stand on a 78 nm pitch, 4 by 7
+# at each crossing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # macro grid
 # The macros take supply on M4 rails across their full width, so M5 straps over each one reach them.

@@ -11,7 +11,7 @@ set klayout_tech $reduced_dir/asap7_m7.lyt
 set rcx_rules $platform_dir/rcx_patterns.rules
 set site asap7sc7p5t
 set min_routing_layer M2
-set min_clock_routing_layer M4
+set min_clock_routing_layer M5
 set max_routing_layer M7
 
 # standard cells, LVT first
