@@ -49,7 +49,6 @@ module root_node
   // compare against every separator at once
   always_comb begin
     for (int i = 0; i < ROOT_KEYS; i++) begin
-      separator_valid[i] = count > ROOT_COUNT_W'(i + 1);
       above[i] = separator_valid[i] && at_least(key, separators[i]);
     end
   end
@@ -228,6 +227,18 @@ module root_node
       count <= '0;
     else if (write)
       count <= count_next;
+  end
+
+  // valid separators
+  // The flags are registers loaded with the count, so the count compare, which fans out to every bit of the
+  // separator taps, stays out of the probe tap paths to the engine and the lookup compare.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      separator_valid <= '0;
+    end else if (write) begin
+      for (int i = 0; i < ROOT_KEYS; i++)
+        separator_valid[i] <= count_next > ROOT_COUNT_W'(i + 1);
+    end
   end
 
 endmodule
