@@ -24,7 +24,7 @@ ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 
 # A name that matches nothing only warns in the SDC reader, so the log is searched for it as well.
 ci-placement: $(CI_ODB)
@@ -38,7 +38,7 @@ ci-placement: $(CI_ODB)
 	done
 
 ci-early: $(CI_ODB)
-	signoff run $(SIGNOFF_CONFIG) --early $(CI_ODB) --out $(CI_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(CI_ODB) --out $(CI_DIR)/early
 
 ci-floorplan: $(CI_ODB)
 	$(OPENROAD) -python -exit flow/check_floorplan.py $(PNR_DIR) $(CI_ODB)

@@ -27,7 +27,7 @@ signoff: $(FINAL_ODB) $(FINAL_GDS)
 # The command exits 0 on SIGNOFF OPEN as well, so only the verdict line tells a signed-off design.
 signoff-run: $(FINAL_ODB) $(FINAL_GDS)
 	@mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/signoff_run.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/signoff_run.log 2>&1; \
 	status=$$?; \
 	tail -1 $(SIGNOFF_DIR)/signoff_run.log; \
 	test $$status -eq 0 && tail -1 $(SIGNOFF_DIR)/signoff_run.log | grep -q '^SIGNOFF PASS'

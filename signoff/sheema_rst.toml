@@ -2,14 +2,18 @@ include = "signoff/sheema_rst.limits.toml"
 design = "design.json"
 patience = 3
 
+# The build folder can be named with -D build=FOLDER, as make signoff does for BUILD.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/sheema_rst.v"
-odb = "build/pnr/10_final.odb"
-gds = "build/pnr/10_final.gds"
+synth = "$build/synth/sheema_rst.v"
+odb = "$build/pnr/10_final.odb"
+gds = "$build/pnr/10_final.gds"
 
 [platform]
 lef = [
-  "build/platform/asap7_tech_m7.lef",
+  "$build/platform/asap7_tech_m7.lef",
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
