@@ -13,6 +13,7 @@ from sheema_model import (
     OP_INSERT,
     OP_MODIFY,
     OVERLAP,
+    ROOT_SET_SEP,
     Entry,
     Table,
     encode_command,
@@ -211,6 +212,33 @@ def separator_raise():
         vectors.lookup_key(entry.base)
         vectors.lookup_key(entries[215].base)
     vectors.lookup_entries()
+
+    vectors.comment("a full root: ascending inserts below a block of 37 ranges split 3 and 4 at every level, so each")
+    vectors.comment("root child holds 27 ranges")
+    vectors.update(OP_CLEAR)
+    for index in range(37):
+        vectors.insert(range_entry(1000 + index, 0xF0000000 + 0x1000 * index, 0x800))
+    index = 0
+    while vectors.table.root.count < vectors.table.root_children:
+        vectors.insert(range_entry(1100 + index, 0x00100000 + 0x1000 * index, 0x800))
+        index += 1
+
+    vectors.comment("raise every root separator p: two more ranges in the first level-3 node of child p+1 keep it from")
+    vectors.comment("merging when its first range is deleted, and an insert across the deleted base is accepted only")
+    vectors.comment("once separator p holds the new first base")
+    for position in range(vectors.table.root_keys):
+        base = vectors.table.root.separators[position]
+        raised = base + 0xA00
+        vectors.insert(range_entry(2000 + position, raised, 0x100))
+        vectors.insert(range_entry(2100 + position, base + 0xC00, 0x100))
+        vectors.delete(base)
+        root_ops = [access.value for access in vectors.table.accesses if access.kind == "root"]
+        if root_ops != [(ROOT_SET_SEP, position, raised, 0)]:
+            raise RuntimeError(f"separator_raise: delete of {base:#x} made root operations {root_ops}")
+        across = range_entry(2200 + position, base - 0x400, 0x800)
+        vectors.insert(across)
+        for key in (across.base - 1, across.base, base, across.limit, across.limit + 1, raised):
+            vectors.lookup_key(key, 0x0F0F)
     return vectors
 
 
