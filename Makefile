@@ -11,11 +11,15 @@ include flow/checks.mk
 include flow/backend.mk
 include flow/ci.mk
 include flow/signoff.mk
+include flow/views.mk
 
 help:
 	@echo "make bench      testbench runs on the RTL (Verilator)"
 	@echo "make synth      synthesis to build/synth"
 	@echo "make place      floorplan, power grid, scan and placement"
+	@echo "make final      clock tree, routing, repair after extraction, GDS and SPEF"
+	@echo "make signoff    the signoff command and the project's own checks on the final database"
+	@echo "make views      hand-off views (LEF, Liberty, netlist, SPEF, GDS, SDC) in build/views"
 	@echo "make ci         the checks that CI runs"
 	@echo "make model      Murphi models (outside CI)"
 
