@@ -59,7 +59,8 @@ proc report_scenes {stage} {
   foreach scene [get_scenes *] {
     report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 1 \
       > $::report_dir/eco_${stage}_${scene}_setup.txt
-    report_checks -path_delay min -scenes $scene -group_path_count 10 -digits 1 > $::report_dir/eco_${stage}_${scene}_hold.txt
+    report_checks -path_delay min -scenes $scene -group_path_count 10 -digits 1 \
+      > $::report_dir/eco_${stage}_${scene}_hold.txt
     foreach side {max min} check {setup hold} {
       set worst [tcl::mathfunc::min {*}[lmap end [find_timing_paths -path_delay $side -scenes $scene] {$end slack}]]
       set failing [lmap end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 \
@@ -136,6 +137,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -231,7 +233,30 @@ global_connect
 check_placement -verbose
 
 # detailed route
-detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1
+# Should a pin still have no access point, the router stops with DRT-1231 before it routes (run route 5). The
+# nets of that cell then lose their wiring and are routed globally again, and the router starts over, at most
+# three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1} message]
+  set router_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 3 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $router_log -> blocked]} {
+    error $message
+  }
+  set blocked_inst [$block findInst $blocked]
+  puts "attempt $attempt: no access point on $blocked, its nets are routed again"
+  global_route -start_incremental
+  foreach iterm [$blocked_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
 set drc [open $report_dir/eco_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $drc]]
 close $drc
