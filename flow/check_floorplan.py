@@ -263,8 +263,10 @@ for index, chain in chains.items():
         elif source and is_flop(source[1]):
             first_stage = clock_of(source[1]) != domain
     check(f"chain {index} end", not first_stage, "ends on a synchronizer's first stage")
-scan_enable = block.findBTerm("scan_en").getNet()
-loose = [name for name in scan_flops if block.findInst(name).findITerm("SE").getNet() != scan_enable]
+# scan_en reaches the flops through the buffer tree that placement builds, so buffers are walked back to the port
+is_not_buffer = lambda inst: not inst.getMaster().getName().startswith("BUF")
+loose = [name for name in scan_flops
+         if traced(block.findInst(name).findITerm("SE").getNet(), is_not_buffer) != ("port", "scan_en")]
 check("scan enable", not loose, f"{len(loose)} flops off scan_en, first {loose[:1]}")
 
 # supply pins

@@ -29,6 +29,10 @@ as shown. The bad inputs were scratch copies under ``build/`` and are not kept.
      - a placed database with ``l2_ram_0`` turned to R0 and a ``ring_clk`` flop moved into chain 0,
        and a build folder without the chain list
      - exit 1 with five failures; ``missing`` for the chain list
+   * - ``flow/check_floorplan.py``, scan enable through the buffer tree
+     - a placed database (run route 6 netlist) with the scan enable of ``acc_addr[0]`` moved to its
+       D net
+     - ``FAIL scan enable: 1 flops off scan_en``; the unchanged database passes 561 checks
    * - ``flow/check_gp.tcl``
      - a placed database with ``l2_ram_0`` unfixed and moved over ``l2_ram_1``
      - ``FAIL macro lookup.l2_ram_0.macro is PLACED, not fixed`` and ``FAIL macros ... overlap``
