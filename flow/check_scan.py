@@ -134,6 +134,13 @@ run(["yosys", "-q", "-s", str(work / "cells.ys")], work / "cells.log")
 modules = set(re.findall(r"^module\s+(\w+)", cells.read_text(), re.M))
 for path in HAND_MODELS + MACRO_MODELS:
     modules |= set(re.findall(r"^module\s+(\w+)", path.read_text(), re.M))
+# The clock tree step swaps every clock gate to a stronger ICG, which takes the hand model's function.
+gate_sizes = sorted(master for master in masters - modules if re.fullmatch(r"ICGx\d+_ASAP7_75t_\w+", master))
+gate_wrappers = work / "clock_gates.v"
+gate_wrappers.write_text("".join(
+    f"module {master}(input CLK, input ENA, input SE, output GCLK);\n"
+    f"  ICGx1_ASAP7_75t_R model(.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n" for master in gate_sizes))
+modules |= set(gate_sizes)
 empty = {master for master, _, first in instances if first == ")" and master not in modules}
 missing = sorted(masters - modules - empty - {"sheema_rst"})
 if missing:
@@ -155,7 +162,7 @@ image.unlink(missing_ok=True)
 run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(image),
      f"-Pscan_shift_tb.CHAINS={width}", f"-Pscan_shift_tb.CYCLES={cycles}",
      f"-Pscan_shift_tb.RING_CHAINS={ring_chains}",
-     str(cells), str(stubs)] + [str(path) for path in HAND_MODELS + MACRO_MODELS] + [str(netlist), str(BENCH)],
+     str(cells), str(stubs), str(gate_wrappers)] + [str(path) for path in HAND_MODELS + MACRO_MODELS] + [str(netlist), str(BENCH)],
     work / "compile.log")
 output = run(["vvp", "-n", str(image), f"+patterns={pattern_file}"], work / "simulation.log")
 if "SHIFT DONE" not in output:
