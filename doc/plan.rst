@@ -639,8 +639,11 @@ estimated.
   each on average)
 
 The floorplan script computes these figures from the netlist and rounds the core to whole rows and
-sites. The die adds a margin for the power grid. The outline is fixed from the first synthesis and
-becomes a limit at RTL freeze.
+sites. The die adds a margin of 2.16 um for the power grid. At RTL freeze (commit 5d56949) the netlist
+has 5,002 um2 of cells after scan replacement, and the outline is:
+
+* core 555.552 x 110.160 um (61,200 um2), utilization 52.0%
+* die 559.872 x 114.480 um (64,094 um2)
 
 Macro row and channels
 ----------------------

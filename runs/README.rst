@@ -1,8 +1,10 @@
 Runs
 ====
 
-Each row is one run of ``make place`` on the flat netlist of ``make synth`` at that time,
-from the floorplan onwards. Runs place 1 to 3 had no timing repair in placement, and runs
+Each row is one run of the flow on the flat netlist of ``make synth`` at that time, from the
+floorplan onwards. The rows from route 3 on give the figures after the repair stage where it ran,
+extracted, setup at SS and hold at FF in the mode ``func``; the record of each run gives the
+stages before it. Runs place 1 to 3 had no timing repair in placement, and runs
 place 4 and 5 add ``repair_timing`` ahead of detailed placement. Timing is taken at the slow
 corner (SS, 0.63 V, 100 C) in the mode ``func``, with the 5 % derates of
 ``constraints/func.sdc``, 10 % on the SRAMs, 27 ps of setup and 8 ps of hold uncertainty,
@@ -104,3 +106,33 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - 0
      - 5,900
      - Routed design of the current RTL
+   * - route 3
+     - RTL 3f3ac11, 35,731 placed cells, 39,246 instances with taps after repair
+     - routed, repaired after extraction, GDS, extracted
+     - -17.5
+     - -26
+     - +0.2 (FF)
+     - 0
+     - 0
+     - 6,044
+     - Route 3: separator clock gates and the repair after extraction
+   * - route 4
+     - route 3 placement
+     - routed, repaired after extraction, extracted
+     - -23.2
+     - -65
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 6,064
+     - Route 4: clock routing on M5 to M7 and the clock gate balance
+   * - route 5
+     - RTL 3f3ac11, 35,748 placed cells, new grid
+     - routed and extracted; repair stopped
+     - -63.6
+     - -697
+     - -13.7 (FF)
+     - 0
+     - 0
+     - 6,010
+     - Route 5: the new power grid

@@ -5,37 +5,42 @@ translates a 48-bit fabric address into a remote node and a remote address by se
 3,072 ranges, held as a pipelined B+-tree in 19 SRAM macros, at one lookup per cycle at 1.1 GHz. The
 block is built on ASAP7 with the metal stack cut to M7.
 
-![placed layout, run place 6](runs/place_6.png)
+![routed layout, run route 3](runs/route_3.png)
 
-The picture is the placed design of run place 6: the request register and the 31-key root at the west
+The picture is the routed design of run route 3: the request register and the 31-key root at the west
 end, then the L1, L2 and L3 macros and the twelve leaf banks in pipeline order, with the lookup pins on
 the north edge and the update, ring and scan pins on the south edge.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the flow through placement are complete at
-full size, and placement meets its timing target with ideal clocks. The clock tree, routing and the GDS
-run (run route 2) and miss setup by 41.8 ps and hold by 9.4 ps after extraction. A partial `signoff`
-run on that database failed on clock port skew and left slack and electrical open (run route 2), the
-whole run has been made only on an older routed database (run backend 1), and every miss stands in
-`signoff/pending`.
+The design is not signed off. The RTL, the testbench and the flow to a routed, repaired and
+extracted GDS are complete at full size. The last whole `signoff` run was made on run route 3 (RTL of
+commit 3f3ac11, before the separator flags of the frozen RTL, with the grid of run route 2 and the clock
+nets on M4): hold, clocks, equivalence, DRC, LVS, crossings and power pass there, and setup misses by
+17.5 ps on 5 endpoints. The frozen RTL with the new grid (run route 6) was still in detailed routing when
+this status was written. Every miss stands in `signoff/pending`.
+
+The RTL is frozen at commit 5d56949. The outline at freeze is a die of 559.872 x 114.480 um
+(64,094 um2) around a core of 555.552 x 110.160 um, at 52.0% starting utilization, 5:1, long axis
+east-west.
 
 | target (statement of work) | limit | measured | run and commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps | placed WNS -17.4 ps (ideal clocks); routed and extracted WNS -41.8 ps, TNS -2,117 ps | place 6 and route 2, 3eead6c |
-| hold at FF | 0 ps slack | routed and extracted -9.4 ps | route 2, 3eead6c |
-| ring clock, scan shift clock | 5 ns, 10 ns | constrained; not timed after the clock tree | open |
-| lookup rate | 1.1 G lookups/s | 1000 lookups per 1,000 cycles, 1.1 G/s at 909 ps | bench `test=workload`, 9e11b87 |
-| lookup latency without contention | at most 13 cycles | 13 cycles | bench `test=workload`, 9e11b87 |
-| port budgets (lookup 40%, update 50%, ring 45%) | as stated | in both SDC files; the early sign-off check passes | CI, 9e11b87 |
-| modes, full scan, clock gating | func and shift | 9 chains (8 on `clk`, 1 on `ring_clk`), 6,260 flops; 35 clock gates | place 6, 3eead6c |
-| SLVT share | at most 35% | 9.4% of 38,510 cells after routing | route 2, 3eead6c |
-| outline and utilization | 5:1, 52% | core 554.7 x 110.2 um, 52.0% | place 6, 3eead6c |
-| pin edges, macro order and orientation | as planned | 561 checks pass | CI, 9e11b87 |
-| layers M1 to M7 only | no M8, M9, V7, V8 | no shape above M7 in the GDS; router violations 0 | route 2, 3eead6c |
-| static IR drop per rail | 3% | 3.23% VDD, 3.30% VSS at TT with the workload's power | signoff on backend 1 (older netlist) |
-| DRC and LVS | no class beyond a stock block's | pass on the older routed database | signoff on backend 1 |
-| placed cells | about 50,000 planned | 34,757 standard cells; the plan's size is corrected to this | place 6, 3eead6c |
+| core clock at SS, 0.63 V, 100 C, setup | 909 ps, 0 ps slack | -17.5 ps on 5 of 15,251 endpoints (root key into the L1 address), TNS -25.8 ps | `signoff` on route 3, 3f3ac11 |
+| hold at SS and FF, both modes | 0 ps slack | met; worst +0.2 ps after the repair stage | `signoff` on route 3, 3f3ac11 |
+| ring clock, scan shift clock | 5 ns, 10 ns | met in `func` and `shift` at every corner | `signoff` on route 3, 3f3ac11 |
+| lookup rate | 1.1 G lookups/s | 1000 lookups per 1,000 cycles, 1.1 G/s at 909 ps | bench `test=workload`, 5d56949 |
+| lookup latency without contention | at most 13 cycles | 13 cycles | bench `test=workload`, 5d56949 |
+| port budgets (lookup 40%, update 50%, ring 45%) | as stated | in both SDC files; `signoff` sdc passes | `signoff` on route 3 |
+| registers on port paths | within 5% of the period of their mean | within 45.5 ps at every corner; `signoff` clocks passes | `signoff` on route 3 |
+| modes, full scan, clock gating | func and shift | 9 chains (8 on `clk`, 1 on `ring_clk`); 65 clock gates, one for each root separator | route 3 |
+| SLVT share | at most 35% | 9.3% (3,643 of 39,297 cells) | route 3 |
+| outline and utilization | 5:1, 52% | die 559.872 x 114.480 um, core 555.552 x 110.160 um, 52.0% at the floorplan | frozen RTL, 5d56949 |
+| pin edges, macro order and orientation | as planned | 561 checks pass | CI, check_floorplan |
+| layers M1 to M7 only | no M8, M9, V7, V8 | no shape above M7 in the GDS; router violations 0 | route 3 |
+| static IR drop per rail | 3% | 3.01% VDD, 3.27% VSS at TT with the workload's power on the grid of route 2; the new grid read 2.35% and 2.42% in the project's own report on the same placement (estimate) | `signoff` on route 3; grid of c26188b |
+| DRC and LVS | no class beyond a stock block's | DRC passes, LVS passes | `signoff` on route 3 |
+| placed cells | about 50,000 planned | 35,731 standard cells placed, about 38,900 after the tree and repair; the plan's size is corrected to this | route 3 |
 
 Figures that rest on the SRAMs' typical-only Liberty view are estimates.
 
@@ -47,7 +52,7 @@ The project needs these tools on the path:
 |---|---|
 | GNU make | every target |
 | Yosys, with its built-in `read_slang` | synthesis |
-| OpenROAD, with its Python and OpenDB | floorplan, power grid, scan, placement and routing |
+| OpenROAD, with its Python and OpenDB | floorplan, power grid, scan, placement, routing and repair |
 | Verilator | the testbench |
 | Icarus Verilog | the four-state reset simulation and the scan shift simulation |
 | KLayout, with its Python module | the GDS layer check |
@@ -59,12 +64,14 @@ The ASAP7 kit is read from the platform of the OpenROAD flow scripts (`$FLOW_HOM
 and the seven-metal technology is built from it under `build/`.
 
 `make ci` is the test command and runs the checks that every change must pass: the reference model's
-tests, the `signoff` checks `lock`, `design`, `bench`, `mutants` and `coverage` (99.5% of lines and of branches), the flow through placement with
-its checks for unconstrained endpoints, constraints that match nothing, illegal macros and open supplies,
-the early sign-off check on the placed design, and the check of the placed design against the floorplan
-and scan targets. It took 13 minutes on a clean checkout before the mutants joined. `make model` runs the
-Murphi models, which stay outside CI. `make four-state`, `make scan-shift` and `make slvt` run the
-project's own checks that `signoff` does not make.
+tests, the `signoff` checks `lock`, `design`, `bench`, `mutants` and `coverage`, the flow through
+placement with its checks for unconstrained endpoints, constraints that match nothing, illegal macros and
+open supplies, the early sign-off check on the placed design, and the check of the placed design against
+the floorplan and scan targets. `make final` runs the flow to the routed, repaired and extracted
+database and the GDS, and `make signoff` runs the whole `signoff` command on it and then the project's
+own checks that `signoff` does not make (clock skew and insertion delay, worst-tile IR drop, four-state
+reset simulation, scan shift through every chain, SLVT share, GDS layers, floorplan). `make model` runs
+the Murphi models, which stay outside CI.
 
 The specification, the interface specification and the design review are in `doc/`, and the run table
 and the records of the runs are in `runs/`.
