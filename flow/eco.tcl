@@ -48,7 +48,8 @@ set ::clock_tree_built 1
 sta::set_cmd_scene [sta::find_scene func_slow]
 read_sdc -mode func $::env(SDC_FILE)
 sta::set_cmd_scene [sta::find_scene shift_slow]
-# The port budget helper refuses a second input delay with a reference pin on a port, and its record spans modes.
+# The port budget procedure of sdc.tcl refuses a second input delay with a reference pin on a port, and its
+# record spans modes.
 # The shift mode holds constraints of its own, so the record is cleared before they are read.
 set ::clock_arrival::referenced {}
 read_sdc -mode shift $::env(SDC_SHIFT)
