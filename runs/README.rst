@@ -136,3 +136,13 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - 0
      - 6,010
      - Route 5: the new power grid
+   * - route 6
+     - RTL 5d56949 (frozen), 35,773 placed cells, new grid
+     - routed and extracted; repair stage unfinished
+     - -31.3
+     - -625
+     - -6.4 (FF)
+     - 0
+     - 0
+     - 6,039
+     - Route 6: the frozen RTL

@@ -17,8 +17,10 @@ The design is not signed off. The RTL, the testbench and the flow to a routed, r
 extracted GDS are complete at full size. The last whole `signoff` run was made on run route 3 (RTL of
 commit 3f3ac11, before the separator flags of the frozen RTL, with the grid of run route 2 and the clock
 nets on M4): hold, clocks, equivalence, DRC, LVS, crossings and power pass there, and setup misses by
-17.5 ps on 5 endpoints. The frozen RTL with the new grid (run route 6) was still in detailed routing when
-this status was written. Every miss stands in `signoff/pending`.
+17.5 ps on 5 endpoints. The frozen RTL with the new grid (run route 6) routes with no violations and
+no overflow, and misses setup by 31.3 ps and hold by 6.4 ps before the repair stage, which had not
+finished when this status was written, so it has no `signoff` run yet. Every miss stands in
+`signoff/pending`.
 
 The RTL is frozen at commit 5d56949. The outline at freeze is a die of 559.872 x 114.480 um
 (64,094 um2) around a core of 555.552 x 110.160 um, at 52.0% starting utilization, 5:1, long axis
