@@ -880,8 +880,9 @@ repeaters, repair and buffers, 31 keys puts the placed count near 43,000 to 48,0
 
 The placement that first met its target (run place 6, commit 3eead6c) holds 34,757 standard cells
 after scan replacement, electrical and timing repair, without its 7,879 taps. The planned size is
-corrected to that count, about 35,000 placed cells. The clock tree and hold repair will add to it,
-and the count after routing will replace it.
+corrected to that count, about 35,000 placed cells. After the clock tree, routing and the repair
+after extraction, run route 3 holds 39,297 standard cells, and the frozen RTL places 35,773 (run
+route 6).
 
 Sign-off targets
 ================

@@ -42,7 +42,7 @@ east-west.
 | layers M1 to M7 only | no M8, M9, V7, V8 | no shape above M7 in the GDS; router violations 0 | route 3 |
 | static IR drop per rail | 3% | 3.01% VDD, 3.27% VSS at TT with the workload's power on the grid of route 2; the new grid read 2.35% and 2.42% in the project's own report on the same placement (estimate) | `signoff` on route 3; grid of c26188b |
 | DRC and LVS | no class beyond a stock block's | DRC passes, LVS passes | `signoff` on route 3 |
-| placed cells | about 50,000 planned | 35,731 standard cells placed, about 38,900 after the tree and repair; the plan's size is corrected to this | route 3 |
+| placed cells | about 50,000 planned | 35,731 standard cells placed, 39,297 after the tree and repair; the specification corrects the planned size to this | route 3 |
 
 Figures that rest on the SRAMs' typical-only Liberty view are estimates.
 
