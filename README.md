@@ -35,12 +35,12 @@ east-west.
 | lookup latency without contention | at most 13 cycles | 13 cycles | bench `test=workload`, 5d56949 |
 | port budgets (lookup 40%, update 50%, ring 45%) | as stated | in both SDC files; `signoff` sdc passes | `signoff` on route 3 |
 | registers on port paths | within 5% of the period of their mean | within 45.5 ps at every corner; `signoff` clocks passes | `signoff` on route 3 |
-| modes, full scan, clock gating | func and shift | 9 chains (8 on `clk`, 1 on `ring_clk`); 65 clock gates, one for each root separator | route 3 |
+| modes, full scan, clock gating | func and shift | 9 chains (8 on `clk`, 1 on `ring_clk`); 65 clock gates, among them one for each of the 31 root separators and one for each SRAM | route 3 |
 | SLVT share | at most 35% | 9.3% (3,643 of 39,297 cells) | route 3 |
 | outline and utilization | 5:1, 52% | die 559.872 x 114.480 um, core 555.552 x 110.160 um, 52.0% at the floorplan | frozen RTL, 5d56949 |
 | pin edges, macro order and orientation | as planned | 561 checks pass | CI, check_floorplan |
 | layers M1 to M7 only | no M8, M9, V7, V8 | no shape above M7 in the GDS; router violations 0 | route 3 |
-| static IR drop per rail | 3% | 3.01% VDD, 3.27% VSS at TT with the workload's power on the grid of route 2; the new grid read 2.35% and 2.42% in the project's own report on the same placement (estimate) | `signoff` on route 3; grid of c26188b |
+| static IR drop per rail | 3% | 3.01% VDD, 3.27% VSS at TT with the workload's power on the grid of route 2; the new grid read 2.35% and 2.42% in the project's own report on the route 2 placement (estimate) | `signoff` on route 3; grid of c26188b |
 | DRC and LVS | no class beyond a stock block's | DRC passes, LVS passes | `signoff` on route 3 |
 | placed cells | about 50,000 planned | 35,731 standard cells placed, 39,297 after the tree and repair; the specification corrects the planned size to this | route 3 |
 
