@@ -28,3 +28,9 @@ RTL and were not proved:
 Coverage on the same RTL, ``--only coverage``: 99.5% of lines and 99.5% of branches. The two
 branches left are an allocator case that no legal sequence reaches (``!first_available``) and
 the default arm of the engine's state decode.
+
+On the RTL of commit 5d56949 (frozen) the first draw also left survivor 1, which loses a root
+separator update at position 12 only (``rtl/root_node.sv``, the clock gate enable of one separator).
+The vectors had raised root separator 1 alone. The vector section that raises every root separator
+(commit 6e08979) catches it on a hand-applied copy of the mutant, and the following ``make ci`` run on
+a clean checkout reported only the three survivors above, now numbered 91, 102 and 104.
