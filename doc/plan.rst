@@ -773,7 +773,14 @@ flops that drive them. Each macro input needs 50 x 1.1 = 55 ps of hold plus 8 ps
 cover the rest, and hold buffers are the fallback. The 40 ps is taken from the compare paths, which have
 the margin shown under Cycle budgets. The L1 macro is the exception. Its address comes from the root
 compare, the longest path of the block, so its clock leads by 20 ps and hold buffers cover its write
-inputs. ``ring_clk`` enters on the south edge and serves the ring node under the ``ring_`` pins.
+inputs. That lead is taken as the setup check sees it, with the SRAM clock's own branch below its tap
+derated early. Taken in late arrivals alone, a 20 ps lead became 54 ps in the routed setup check (run
+route 6). ``ring_clk`` enters on the south edge and serves the ring node under the ``ring_`` pins.
+
+Every register clock gate is placed at the centre of its registers before the tree is built, so that
+the gated branch below it is short and the gate is clocked late. Left where placement put it, at the
+edge of its registers nearest its enable logic, a root separator gate drove its branch over 55 um of wire
+and was clocked 190 ps before its registers, which took that time from its enable (run route 6).
 
 The tree builder makes the tree below each tap, and the flow then balances the taps. Each tap whose
 mean register arrival lies more than 12 ps before that of the latest tap gets delay buffers ahead of it,

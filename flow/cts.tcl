@@ -35,6 +35,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# register clock gates at their registers
+# Placement leaves a register clock gate at the edge of its registers nearest its enable logic, up to 60 um away,
+# and in run route 6 that wire cost each separator gate 110 ps ahead of its branch, all of it taken from the
+# gate's enable. Each gate moves to the centre of its registers, and legalization finds it a site.
+set centred 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set macro 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro 1
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$macro || !$count} {
+    continue
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
+    [expr {$sum_y / $count - [$master getHeight] / 2}]
+  incr centred
+}
+detailed_placement
+puts "register clock gates centred on their registers: $centred"
+
 # macro clock gates
 # Each SRAM clock pin sits behind its own clock gate. The gates leave the tree while it is built, so the tree
 # builder does not balance them with the flops, and are hung on the finished tree further up.
@@ -277,58 +314,6 @@ proc hang_on_tree {iterm arrival target drivers reach} {
   return $best
 }
 
-# macro clocks ahead of their registers
-# Each gate then moves to the tree driver within 40 um that brings the SRAM clock closest to 40 ps ahead of the
-# mean clock of the registers that drive the SRAM's inputs. A second pass corrects for the gate delay on the new
-# driver. The root compare into the L1 address is the longest path of the block, so the L1 SRAM leads by 20 ps
-# only, and its other inputs take hold buffers instead.
-set tree_drivers [clock_buffers $clock_net]
-set reach [expr {40 * $dbu}]
-for {set pass 0} {$pass < 2} {incr pass} {
-  estimate_parasitics -placement
-  set hookups {}
-  foreach pair $macro_gates {
-    lassign $pair macro gate
-    set macro_name [$macro getName]
-    set register_arrivals {}
-    foreach pin [get_fanin -to [get_pins $macro_name/*_in*] -startpoints_only -flat] {
-      if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
-        lappend register_arrivals [get_property $pin arrival_max_rise]
-      }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-    set advance [expr {[[$macro getMaster] getName] eq "fakeram7_64x256" ? 20.0 : $macro_advance}]
-    hang_on_tree [$gate findITerm CLK] [get_property [get_pins $macro_name/clk] arrival_max_rise] \
-      [expr {$mean - $advance}] $tree_drivers $reach
-    lappend hookups [list $macro_name $mean]
-  }
-}
-
-# unloaded clock buffers
-# A tap whose SRAM gates all moved to other drivers is left without a load, and so is its delay chain.
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach driver [clock_buffers $clock_net] {
-    set net [$driver getNet]
-    if {[llength [$net getITerms]] == 1} {
-      puts "removed unloaded [[$driver getInst] getName]"
-      odb::dbInst_destroy [$driver getInst]
-      odb::dbNet_destroy $net
-      set removed 1
-    }
-  }
-}
-estimate_parasitics -placement
-set advance_report [open $report_dir/cts_macro_clocks.txt w]
-puts $advance_report [format "%-32s %12s %12s %10s" macro registers_ps macro_ps advance_ps]
-foreach hookup $hookups {
-  lassign $hookup macro_name mean
-  set arrival [get_property [get_pins $macro_name/clk] arrival_max_rise]
-  puts $advance_report [format "%-32s %12.1f %12.1f %10.1f" $macro_name $mean $arrival [expr {$mean - $arrival}]]
-}
-close $advance_report
-
 # constraints with the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -449,6 +434,91 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 estimate_parasitics -placement
 
+# tap above a clock input
+proc tap_arrival {iterm} {
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[regexp {^clock_tap_[0-9]+$} [$inst getName]]} {
+      return [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+  }
+}
+
+# macro clocks ahead of their registers
+# Each gate then moves to the tree driver within 40 um that brings the SRAM clock closest to 40 ps ahead of the
+# mean clock of the registers that drive the SRAM's inputs. A second pass corrects for the gate delay on the new
+# driver. This runs after the register moves above, which change the registers that it measures.
+# The root compare into the L1 address is the longest path of the block, so the L1 SRAM leads by 20 ps only, and
+# its other inputs take hold buffers instead. That lead is taken as the setup check sees it. The check derates
+# the SRAM clock's own branch below the tap early by 5% against the late registers, so the L1 lead gains
+# ocv_gap times that branch's delay. In run route 6 the L1 led by 27 ps in late arrivals and by 54 ps in the
+# routed setup check.
+set ocv_gap [expr {1.0 - 0.95 / 1.05}]
+set tree_drivers [clock_buffers $clock_net]
+set reach [expr {40 * $dbu}]
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  set hookups {}
+  foreach pair $macro_gates {
+    lassign $pair macro gate
+    set macro_name [$macro getName]
+    set register_arrivals {}
+    foreach pin [get_fanin -to [get_pins $macro_name/*_in*] -startpoints_only -flat] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+        lappend register_arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+    set target [expr {$mean - $macro_advance}]
+    if {[[$macro getMaster] getName] eq "fakeram7_64x256"} {
+      set tap [tap_arrival [$gate findITerm CLK]]
+      if {$tap eq {}} {
+        error "no clock tap above [$gate getName]"
+      }
+      set target [expr {($mean - 20.0 - $ocv_gap * $tap) / (1.0 - $ocv_gap)}]
+    }
+    hang_on_tree [$gate findITerm CLK] [get_property [get_pins $macro_name/clk] arrival_max_rise] $target \
+      $tree_drivers $reach
+    lappend hookups [list $macro_name $mean $gate]
+  }
+}
+
+# unloaded clock buffers
+# A tap whose SRAM gates all moved to other drivers is left without a load, and so is its delay chain.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach driver [clock_buffers $clock_net] {
+    set net [$driver getNet]
+    if {[llength [$net getITerms]] == 1} {
+      puts "removed unloaded [[$driver getInst] getName]"
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      set removed 1
+    }
+  }
+}
+estimate_parasitics -placement
+set advance_report [open $report_dir/cts_macro_clocks.txt w]
+puts $advance_report [format "%-32s %12s %12s %10s %12s" macro registers_ps macro_ps advance_ps setup_lead_ps]
+foreach hookup $hookups {
+  lassign $hookup macro_name mean gate
+  set arrival [get_property [get_pins $macro_name/clk] arrival_max_rise]
+  set tap [tap_arrival [$gate findITerm CLK]]
+  set setup_lead [expr {$tap eq {} ? "-" : [format %.1f [expr {$mean - $arrival + $ocv_gap * ($arrival - $tap)}]]}]
+  puts $advance_report [format "%-32s %12.1f %12.1f %10.1f %12s" $macro_name $mean $arrival [expr {$mean - $arrival}] \
+    $setup_lead]
+}
+close $advance_report
+
 # skew and insertion before repair
 foreach corner {slow fast} {
   puts "corner $corner"
@@ -459,7 +529,8 @@ foreach corner {slow fast} {
 # timing repair
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing -setup -setup_margin 0
+# The margin covers the 53 ps that run route 6 lost from this estimate to global routing.
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 5
 
 # detailed placement

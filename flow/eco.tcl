@@ -122,148 +122,166 @@ set places_before [cell_places $block]
 set pins_before [net_pins $block $places_before]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
-repair_timing -hold -setup_margin 0 -hold_margin 5
 
-# placement of new and resized cells
-# Cells that the repair left alone are locked, so that legalization moves only new and resized cells and the
-# routing of every other cell stays valid.
+# A Vt swap keeps the cell's layout and every wire, so it comes first, and cells are sized or added only where
+# swaps leave a miss. The router run after added cells stopped on DRT-1231 in runs route 5 and route 6 and then
+# routed the whole design again, so a repair that needs no new geometry skips it.
+repair_timing -setup -setup_margin 5 -sequence vt_swap
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
+  repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 2.0} {
+  repair_timing -hold -setup_margin 0 -hold_margin 5
+}
 set places_repaired [cell_places $block]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name] && \
-    [lindex [dict get $places_before $name] 0] eq [lindex [dict get $places_repaired $name] 0]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set geometry_changed [expr {$places_repaired ne $places_before || [net_pins $block $places_repaired] ne $pins_before}]
+puts "repair changed the layout: $geometry_changed"
 
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set places_after [cell_places $block]
-set added 0
-dict for {name place} $places_after {
-  if {![dict exists $places_before $name]} {
-    incr added
-  }
-}
-set removed 0
-dict for {name place} $places_before {
-  if {![dict exists $places_after $name]} {
-    incr removed
-  }
-}
-puts "cells added $added, removed $removed, unchanged [llength $locked]"
-
-# wiring of changed nets
-set destroyed 0
-dict for {name pins} [net_pins $block $places_after] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "wires destroyed $destroyed"
-
-# wiring beside new cells
-# A cell placed into a gap can leave the pin of an unchanged neighbour with no access point, and the router then
-# stops with DRT-1231 (run route 3). The signal nets of every cell that touches a new or moved cell are routed
-# again as well.
-set touch [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
-set bin [expr {5 * [$block getDbUnitsPerMicron]}]
-set moved_bins {}
-dict for {name place} $places_after {
-  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} {
-    continue
-  }
-  set box [[$block findInst $name] getBBox]
-  set area [list [expr {[$box xMin] - $touch}] [expr {[$box yMin] - $touch}] [expr {[$box xMax] + $touch}] \
-    [expr {[$box yMax] + $touch}]]
-  for {set bx [expr {[lindex $area 0] / $bin}]} {$bx <= [lindex $area 2] / $bin} {incr bx} {
-    for {set by [expr {[lindex $area 1] / $bin}]} {$by <= [lindex $area 3] / $bin} {incr by} {
-      dict lappend moved_bins $bx,$by $area
+if {$geometry_changed} {
+  # placement of new and resized cells
+  # Cells that the repair left alone are locked, so that legalization moves only new and resized cells and the
+  # routing of every other cell stays valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name] && \
+      [lindex [dict get $places_before $name] 0] eq [lindex [dict get $places_repaired $name] 0]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-set neighbour_nets {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set near 0
-  foreach key [list [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] [expr {[$box xMax] / $bin}],[expr {[$box yMax] / $bin}]] {
-    if {![dict exists $moved_bins $key]} {
+
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set places_after [cell_places $block]
+  set added 0
+  dict for {name place} $places_after {
+    if {![dict exists $places_before $name]} {
+      incr added
+    }
+  }
+  set removed 0
+  dict for {name place} $places_before {
+    if {![dict exists $places_after $name]} {
+      incr removed
+    }
+  }
+  puts "cells added $added, removed $removed, unchanged [llength $locked]"
+
+  # wiring of changed nets
+  set destroyed 0
+  dict for {name pins} [net_pins $block $places_after] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
       continue
     }
-    foreach area [dict get $moved_bins $key] {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        set near 1
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "wires destroyed $destroyed"
+
+  # wiring beside new cells
+  # A cell placed into a gap can leave the pin of an unchanged neighbour with no access point, and the router then
+  # stops with DRT-1231 (run route 3). The signal nets of every cell that touches a new or moved cell are routed
+  # again as well.
+  set touch [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+  set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set moved_bins {}
+  dict for {name place} $places_after {
+    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} {
+      continue
+    }
+    set box [[$block findInst $name] getBBox]
+    set area [list [expr {[$box xMin] - $touch}] [expr {[$box yMin] - $touch}] [expr {[$box xMax] + $touch}] \
+      [expr {[$box yMax] + $touch}]]
+    for {set bx [expr {[lindex $area 0] / $bin}]} {$bx <= [lindex $area 2] / $bin} {incr bx} {
+      for {set by [expr {[lindex $area 1] / $bin}]} {$by <= [lindex $area 3] / $bin} {incr by} {
+        dict lappend moved_bins $bx,$by $area
+      }
+    }
+  }
+  set neighbour_nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach key [list [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] [expr {[$box xMax] / $bin}],[expr {[$box yMax] / $bin}]] {
+      if {![dict exists $moved_bins $key]} {
+        continue
+      }
+      foreach area [dict get $moved_bins $key] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
         break
       }
     }
-    if {$near} {
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        dict set neighbour_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $neighbour_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "neighbour wires destroyed [dict size $neighbour_nets]"
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+  # fill
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  # detailed route
+  # Should a pin still have no access point, the router stops with DRT-1231 before it routes (run route 5). The
+  # nets of that cell then lose their wiring and are routed globally again, and the router starts over, at most
+  # three times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1} message]
+    set router_log [utl::teeStringEnd]
+    if {!$failed} {
       break
     }
-  }
-  if {!$near} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      dict set neighbour_nets [$net getName] $net
+    if {$attempt == 3 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $router_log -> blocked]} {
+      error $message
     }
-  }
-}
-dict for {name net} $neighbour_nets {
-  odb::dbWire_destroy [$net getWire]
-}
-puts "neighbour wires destroyed [dict size $neighbour_nets]"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-# fill
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# detailed route
-# Should a pin still have no access point, the router stops with DRT-1231 before it routes (run route 5). The
-# nets of that cell then lose their wiring and are routed globally again, and the router starts over, at most
-# three times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1} message]
-  set router_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt == 3 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $router_log -> blocked]} {
-    error $message
-  }
-  set blocked_inst [$block findInst $blocked]
-  puts "attempt $attempt: no access point on $blocked, its nets are routed again"
-  global_route -start_incremental
-  foreach iterm [$blocked_inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set blocked_inst [$block findInst $blocked]
+    puts "attempt $attempt: no access point on $blocked, its nets are routed again"
+    global_route -start_incremental
+    foreach iterm [$blocked_inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
+    global_route -end_incremental
   }
+  set drc [open $report_dir/eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $drc]]
+  close $drc
+  puts "router violations $markers"
+  if {$markers} {
+    error "detailed routing left $markers violations, listed in $report_dir/eco_drc.rpt"
+  }
+} else {
   global_route -end_incremental
-}
-set drc [open $report_dir/eco_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $drc]]
-close $drc
-puts "router violations $markers"
-if {$markers} {
-  error "detailed routing left $markers violations, listed in $report_dir/eco_drc.rpt"
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
 }
 
 # repaired database

@@ -41,8 +41,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # repair at global route
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 5
+  # The margins cover what run route 6 lost after this repair, to legalization, incremental routing and the
+  # routed extraction: 35 ps of setup and 11 ps of hold.
+  repair_timing -setup -setup_margin 30
+  repair_timing -hold -hold_margin 12
   detailed_placement
   check_placement -verbose
   global_connect

@@ -7,6 +7,7 @@ from openroad import Design, Tech
 CHAINS = {"clk": [0, 1, 2, 3, 4, 5, 6, 7], "ring_clk": [8]}
 ASYNC_PORTS = {"rst_n", "ring_rst_n"}
 COLUMN = 10.0
+PORT_BUFFER = "BUFx4_ASAP7_75t_L"
 
 
 def fail(message):
@@ -146,6 +147,10 @@ def stitch(block, chains_file):
 
     dbu = block.getDbUnitsPerMicron()
     column = int(COLUMN * dbu)
+    core = block.getCoreArea()
+    port_buffer = block.getDataBase().findMaster(PORT_BUFFER)
+    if port_buffer is None:
+        fail(f"no master {PORT_BUFFER}")
     records = []
     for domain, ports in CHAINS.items():
         members = sorted(flops[domain], key=lambda inst: inst.getLocation()[0])
@@ -179,7 +184,20 @@ def stitch(block, chains_file):
                 fail(f"no port scan_out[{port}]")
             tie = scan_out.getNet()
             scan_out.disconnect()
-            scan_out.connect(previous)
+
+            # port buffer
+            # The port buffers went in before the chains existed, so each scan_out gets its own here, placed at
+            # its pin. Detailed placement legalizes it.
+            buffer = odb.dbInst_create(block, port_buffer, f"scan_out_buffer_{port}")
+            buffered = odb.dbNet_create(block, f"scan_out_buffered_{port}")
+            pin(buffer, "A").connect(previous)
+            pin(buffer, "Y").connect(buffered)
+            scan_out.connect(buffered)
+            port_box = scan_out.getBBox()
+            x = min(max((port_box.xMin() + port_box.xMax()) // 2, core.xMin()), core.xMax() - port_buffer.getWidth())
+            y = min(max((port_box.yMin() + port_box.yMax()) // 2, core.yMin()), core.yMax() - port_buffer.getHeight())
+            buffer.setLocation(x, y)
+            buffer.setPlacementStatus("PLACED")
             if tie is not None and len(tie.getBTerms()) == 0:
                 loads = [iterm for iterm in tie.getITerms() if not iterm.isOutputSignal()]
                 if not loads:
