@@ -612,7 +612,8 @@ shift, and a core reset is needed after a scan test. The scan ports stand in the
 tied low until stitching. ``scan_en`` reaches about 6,300 scan enables and ``scan_mode`` the reset
 bypass muxes through buffer trees that placement builds. Both are constant under the case analysis of
 either mode, so the repair that builds them runs with the case analysis lifted. Every other port that
-switches meets one buffer at its pin.
+switches meets one buffer at its pin. The chains exist only after those port buffers, so the stitch
+step puts a buffer of its own at each ``scan_out`` pin.
 
 Partition
 =========

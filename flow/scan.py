@@ -122,6 +122,22 @@ def swap(block, db):
     print(f"scan: {swapped} flops replaced by scan flops")
 
 
+def buffer_at_port(block, bterm, input_net, name, master):
+    # The port buffers went in before the chains existed, so each scan port gets its own here, placed at its
+    # pin. Detailed placement legalizes it.
+    core = block.getCoreArea()
+    buffer = odb.dbInst_create(block, master, name)
+    output = odb.dbNet_create(block, name + "_out")
+    pin(buffer, "A").connect(input_net)
+    pin(buffer, "Y").connect(output)
+    box = bterm.getBBox()
+    x = min(max((box.xMin() + box.xMax()) // 2, core.xMin()), core.xMax() - master.getWidth())
+    y = min(max((box.yMin() + box.yMax()) // 2, core.yMin()), core.yMax() - master.getHeight())
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+    return output
+
+
 def stitch(block, chains_file):
     flops = {domain: [] for domain in CHAINS}
     for inst in block.getInsts():
@@ -147,7 +163,6 @@ def stitch(block, chains_file):
 
     dbu = block.getDbUnitsPerMicron()
     column = int(COLUMN * dbu)
-    core = block.getCoreArea()
     port_buffer = block.getDataBase().findMaster(PORT_BUFFER)
     if port_buffer is None:
         fail(f"no master {PORT_BUFFER}")
@@ -171,7 +186,9 @@ def stitch(block, chains_file):
             else:
                 fail(f"chain {port} holds only synchronizer first stages")
 
-            previous = port_net(block, f"scan_in[{port}]")
+            scan_in_port = block.findBTerm(f"scan_in[{port}]")
+            previous = buffer_at_port(block, scan_in_port, port_net(block, f"scan_in[{port}]"),
+                                      f"scan_in_buffer_{port}", port_buffer)
             for inst in segment:
                 scan_in = pin(inst, "SI")
                 if scan_in.getNet() is not None:
@@ -184,20 +201,7 @@ def stitch(block, chains_file):
                 fail(f"no port scan_out[{port}]")
             tie = scan_out.getNet()
             scan_out.disconnect()
-
-            # port buffer
-            # The port buffers went in before the chains existed, so each scan_out gets its own here, placed at
-            # its pin. Detailed placement legalizes it.
-            buffer = odb.dbInst_create(block, port_buffer, f"scan_out_buffer_{port}")
-            buffered = odb.dbNet_create(block, f"scan_out_buffered_{port}")
-            pin(buffer, "A").connect(previous)
-            pin(buffer, "Y").connect(buffered)
-            scan_out.connect(buffered)
-            port_box = scan_out.getBBox()
-            x = min(max((port_box.xMin() + port_box.xMax()) // 2, core.xMin()), core.xMax() - port_buffer.getWidth())
-            y = min(max((port_box.yMin() + port_box.yMax()) // 2, core.yMin()), core.yMax() - port_buffer.getHeight())
-            buffer.setLocation(x, y)
-            buffer.setPlacementStatus("PLACED")
+            scan_out.connect(buffer_at_port(block, scan_out, previous, f"scan_out_buffer_{port}", port_buffer))
             if tie is not None and len(tie.getBTerms()) == 0:
                 loads = [iterm for iterm in tie.getITerms() if not iterm.isOutputSignal()]
                 if not loads:

@@ -46,7 +46,20 @@ detailed routing on a pin of the response queue, as in run route 5::
    attempt 1: no access point on lookup.queue.entries\[608\]$_DFF_P_, its nets are routed again
 
 The second start of the router was routing the whole design again, which takes about as long as the
-first detailed route. Both stops were on queue entry flops, whose pins the retry frees only after a
-full pass. Finding why those flops lose their access points, rather than restarting the router, is
-the next step for the repair stage. The separator clock gate enables need their logic ahead of a
-register, or the gates moved down their branches, to close setup on this RTL.
+first detailed route. The repair stage was started again on the same routed database with every new
+and resized cell kept one site clear of its neighbours. It added the same 178 cells and stopped at
+the same pin::
+
+   [ERROR DRT-1231] Pin lookup.queue.entries\[608\]$_DFF_P_/D does not have access point
+
+So the stop does not come from a new cell abutting the flop. The flop lies three rows below the north
+edge of the core, and the router's pin access step at the start of the run had found an access point
+for every pin (``#stdCellPinNoAp = 0``). The cause was not found. The repair stage now swaps Vt
+first and routes only when it has to add or resize cells (run route 7), and run route 6 was left
+without a repaired database.
+
+The separator clock gates were clocked 190 ps before their registers, because placement left each
+gate at the edge of its registers nearest its enable logic, up to 60 um from them, and its gated
+branch began with that wire. The L1 SRAM led its registers by 27 ps in late arrivals at the tree
+stage, but by 54 ps in the routed setup check, which derates the SRAM clock's own branch early. Run
+route 7 takes up both.
