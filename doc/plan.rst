@@ -889,8 +889,8 @@ repeaters, repair and buffers, 31 keys puts the placed count near 43,000 to 48,0
 The placement that first met its target (run place 6, commit 3eead6c) holds 34,757 standard cells
 after scan replacement, electrical and timing repair, without its 7,879 taps. The planned size is
 corrected to that count, about 35,000 placed cells. After the clock tree, routing and the repair
-after extraction, run route 3 holds 39,297 standard cells, and the frozen RTL places 35,773 (run
-route 6).
+after extraction, run route 3 holds 39,297 standard cells. The frozen RTL places 35,773 (run
+route 6), and after its repair stage run route 7 holds 39,722.
 
 Sign-off targets
 ================

@@ -146,3 +146,23 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - 0
      - 6,039
      - Route 6: the frozen RTL
+   * - route 7
+     - RTL 5d56949 (frozen), placement of route 6, flow b7124d8
+     - repaired, routed again, extracted, GDS, whole ``signoff``
+     - -12.1
+     - -15.7
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 6,084
+     - Route 7: clock gates at their registers; Whole sign-off of run route 7
+   * - route 8
+     - RTL 5d56949 (frozen), placement of route 6, flow 514800e
+     - routed and extracted; repair stage stopped on DRT-1231 and routing again
+     - -12.3
+     - -57.3
+     - -4.7 (FF, ``shift``)
+     - 0
+     - 0
+     - 6,081
+     - Route 8: scan inputs buffered
