@@ -782,6 +782,10 @@ Every register clock gate is placed at the centre of its registers before the tr
 the gated branch below it is short and the gate is clocked late. Left where placement put it, at the
 edge of its registers nearest its enable logic, a root separator gate drove its branch over 55 um of wire
 and was clocked 190 ps before its registers, which took that time from its enable (run route 6).
+Every clock buffer that drives only registers is likewise moved to the centre of its registers once
+the tree is built. The tree builder places the leaf buffers of a small gated branch on its H-tree,
+and the separators' registers are spread over up to 124 x 53 um, so those buffers lay up to 40 um
+from their registers and broke the 60 ps clock pin slew limit at TT (run route 7).
 
 The tree builder makes the tree below each tap, and the flow then balances the taps. Each tap whose
 mean register arrival lies more than 12 ps before that of the latest tap gets delay buffers ahead of it,

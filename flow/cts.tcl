@@ -150,6 +150,45 @@ puts "clock taps [llength $taps], sinks moved $moved"
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -dont_use_dummy_load
 repair_clock_nets
+
+# leaf buffers at their registers
+# The tree builder puts a small gated branch's leaf buffers on the points of its H-tree, which for the
+# root separators, whose 32 registers are spread over up to 124 x 53 um, lay up to 40 um from the
+# registers that they drive. Those pins read 77 ps of slew at TT in run route 7, against 60. Each buffer
+# that drives registers only moves to the centre of its registers, and legalization finds it a site.
+set leaves_moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set leaf 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$leaf || !$count} {
+    continue
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
+    [expr {$sum_y / $count - [$master getHeight] / 2}]
+  incr leaves_moved
+}
+detailed_placement
+puts "clock leaf buffers centred on their registers: $leaves_moved"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -166,3 +166,13 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - 0
      - 6,081
      - Route 8: scan inputs buffered
+   * - route 9
+     - RTL 5d56949 (frozen), placement of route 8
+     - clock tree and repair (trial)
+     - +1.4
+     - 0
+     - +1.9 (FF)
+     - not routed
+     - not routed
+     - 5,990
+     - Route 9: clock leaf buffers at their registers

@@ -22,7 +22,9 @@ the L1 address), the clock pin slew limit of 60 ps at TT on 86 register clock pi
 root separators' gated branches), and the 320 ps slew limit at FF by 9.3 ps on the 20 loads of one
 update engine net. Every miss stands in `signoff/pending`, and `runs/signoff.csv` holds the run's
 figures. Route 7 was built by the flow of commit b7124d8. The flow of this commit adds a buffer at
-each scan input (run route 8), and no run of it has reached `signoff` yet.
+each scan input (run route 8) and moves the clock tree's leaf buffers to their registers, which
+brought the estimated clock pin slew at TT from 69.6 ps to 54.9 ps at the tree stage (run route 9).
+No run of this flow has reached `signoff` yet.
 
 The RTL is frozen at commit 5d56949. The outline at freeze is a die of 559.872 x 114.480 um
 (64,094 um2) around a core of 555.552 x 110.160 um, at 52.0% starting utilization, 5:1, long axis
