@@ -39,8 +39,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_worst_slack -min -digits 1
 
   # repair at global route
+  # The slew margin covers the 3% by which 20 pins of one net read over the 320 ps limit at FF in the
+  # sign-off of run route 7, which this estimate did not see.
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 10
   # The margins cover what run route 6 lost after this repair, to legalization, incremental routing and the
   # routed extraction: 35 ps of setup and 11 ps of hold.
   repair_timing -setup -setup_margin 30

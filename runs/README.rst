@@ -168,11 +168,11 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - Route 8: scan inputs buffered
    * - route 9
      - RTL 5d56949 (frozen), placement of route 8
-     - clock tree and repair (trial)
-     - +1.4
+     - global route and repair; detailed route unfinished
+     - -0.2
+     - -0.2
+     - +6.5 (FF)
      - 0
-     - +1.9 (FF)
      - not routed
-     - not routed
-     - 5,990
+     - 6,085
      - Route 9: clock leaf buffers at their registers

@@ -1,8 +1,8 @@
 Route 9: clock leaf buffers at their registers
 ==============================================
 
-Run route 9 is a trial to the clock tree stage only, on the placement of run route 8, with the flow
-of the commit that adds this record. It answers the clock pin slew miss of run route 7, where 86
+Run route 9 is a trial on the placement of run route 8, with the flow of the commits that add this
+record. It answers the clock pin slew miss of run route 7, where 86
 register clock pins in the root separators' gated branches read up to 77.3 ps at TT in ``signoff``
 against its limit of 60 ps. The tree builder puts the leaf buffers of a small gated branch on the
 points of its H-tree, and for the separators, whose 32 registers are spread over up to 124 x 53 um,
@@ -38,4 +38,9 @@ where ``signoff`` read 77.3 ps from extracted parasitics.
      - 1,738
      - 1,745
 
-The run was not taken further in this session, so the fix has no routed or ``signoff`` figure yet.
+Global routing was then run with a slew margin of 10% on its electrical repair, for the 20 pins that
+read up to 329 ps at FF in the sign-off of run route 7 against 320. The repair buffered one net, not
+that one: the global-route estimate reads it inside the margin, so the margin does not settle that
+miss. After global routing and repair, setup read -0.2 ps (TNS -0.2 ps) and hold +6.5 ps at FF, with
+183 hold buffers (route 8: +1.7 ps, 0, +3.8 ps). Detailed routing was started, and had not finished
+when the session's results were committed, so the fix has no routed or ``signoff`` figure yet.
