@@ -158,14 +158,14 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - Route 7: clock gates at their registers; Whole sign-off of run route 7
    * - route 8
      - RTL 5d56949 (frozen), placement of route 6, flow 514800e
-     - routed and extracted; repair stage stopped on DRT-1231 and routing again
-     - -12.3
-     - -57.3
-     - -4.7 (FF, ``shift``)
+     - repaired, routed again, extracted, GDS, whole ``signoff``
+     - +1.4
+     - 0
+     - +4.6 (FF)
      - 0
      - 0
-     - 6,081
-     - Route 8: scan inputs buffered
+     - 6,082
+     - Route 8: scan inputs buffered; Whole sign-off of run route 8
    * - route 9
      - RTL 5d56949 (frozen), placement of route 8
      - global route and repair; detailed route unfinished

@@ -5,7 +5,8 @@ Whole sign-off of run route 7
 route 7, six jobs. That database is the first of the frozen RTL (commit 5d56949) to reach the end of
 the flow: placement of run route 6, then the flow of commit b7124d8 from the scan stitch onwards,
 with the grid of commit c26188b. The run was repeated with ``--record`` after ``signoff/pending`` had
-been brought up to date, and ``runs/signoff.csv`` holds its figures.
+been brought up to date, and ``runs/signoff.csv`` held its figures until the whole run on run route
+8 replaced them.
 
 ::
 
