@@ -121,7 +121,10 @@ remove_fillers
 set places_before [cell_places $block]
 set pins_before [net_pins $block $places_before]
 global_route -start_incremental
-repair_design
+# repair_design judges slew at the first scene only. At FF the larger pin capacitance put the loads of a 88-pin net
+# 9% over their SS slew and 28 ps over the 320 ps limit (run route 8), which the SS check missed, so the SS check
+# keeps a 10% margin.
+repair_design -slew_margin 10
 
 # A Vt swap keeps the cell's layout and every wire, so it comes first, and cells are sized or added only where
 # swaps leave a miss. The router run after added cells stopped on DRT-1231 in runs route 5 and route 6 and then
@@ -296,4 +299,8 @@ foreach scene [get_scenes *] {
   read_spef -corner $scene $spef_after
 }
 report_scenes after
+foreach scene [get_scenes *] {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $scene -digits 1 \
+    > $report_dir/eco_after_${scene}_electrical.txt
+}
 report_design_area
