@@ -42,5 +42,49 @@ Global routing was then run with a slew margin of 10% on its electrical repair, 
 read up to 329 ps at FF in the sign-off of run route 7 against 320. The repair buffered one net, not
 that one: the global-route estimate reads it inside the margin, so the margin does not settle that
 miss. After global routing and repair, setup read -0.2 ps (TNS -0.2 ps) and hold +6.5 ps at FF, with
-183 hold buffers (route 8: +1.7 ps, 0, +3.8 ps). Detailed routing was started, and had not finished
-when the session's results were committed, so the fix has no routed or ``signoff`` figure yet.
+183 hold buffers (route 8: +1.7 ps, 0, +3.8 ps). Detailed routing then finished in 35 minutes with no violations.
+
+Routed and repaired
+-------------------
+
+On the routed database, the TT clock pin slew read 56.1 ps at worst (at ``leaf_ram_11``'s clock pin)
+with no register clock pin over 60 ps, from the repair stage's own extraction and the same probe that
+reads 77.6 ps on 80 pins of run route 8, as ``signoff`` did. Before repair, one clock gate enable
+missed setup and four port and scan paths missed hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - scene
+     - slack (ps)
+   * - ``acc_root_pos[5]`` to the enable of ``lookup.root.key_gates[3].gate``
+     - func, SS, setup
+     - -7.2
+   * - ``scan_in[4]`` to ``engine.new_l2[3]``
+     - shift, SS, hold
+     - -6.1
+   * - ``ring_rst_n`` to the first stage of its synchronizer
+     - shift, FF, hold
+     - -4.6
+   * - ``lookup.stage2_key[20]`` to ``lookup.root.key_gates[1].separator[22]``
+     - func, FF, hold
+     - -3.5
+
+The repair stage swapped 11 cells to a faster Vt, added one slew buffer and 15 hold buffers (16
+cells), and routed again. The router started from 767 violations, where the repair stages of runs
+route 6 to 8 started from about 31,000, and it finished in 15 minutes with none and no DRT-1231
+stop. What made the difference was not found. After repair, setup read +5.7 ps at SS and hold +5.1 ps at FF (+5.2 ps in
+``shift``).
+
+A whole ``signoff`` run on the final database gave::
+
+   SIGNOFF FAIL sheema_rst (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+   fail pending/*: nothing fails under the pending row sheema_rst:clocks: remove the row
+   fail pending/*: nothing fails under the pending row sheema_rst:electrical: remove the row
+
+Both failures are the pending rows of run route 8, under which nothing failed any more: the TT clock
+pin slew read 32.2 ps at worst with no pin over 60 ps, and the worst slew against the 320 ps limit
+was 319.5 ps at SS (``lookup.stage1_offset[5]`` D) and 282.7 ps at FF. Setup read +5.7 ps, hold +5.1
+ps, IR drop 2.38% VDD and 2.40% VSS at TT, DRC 0 and LVS passed. The SS slew passed by only 0.5 ps,
+which the repair stage's slew margin of run route 10 addresses.
