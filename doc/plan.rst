@@ -837,8 +837,10 @@ the project's own IR report on the same placement and power.
 IR budget
 ---------
 
-The static drop is judged at the typical corner (0.70 V), where 3% allows 21 mV on each rail. Sign-off
-adds 2.5 mW to each ``fakeram_256x128`` and 3 mW to the ``fakeram7_64x256`` on top of their Liberty
+The static drop is judged at the typical corner (0.70 V), where 3% allows 21 mV on each rail. The
+project's own check also judges it at SS (0.63 V), the corner of the statement of work's targets, where
+3% allows 18.9 mV. It takes the workload's cell power at TT there too, so the SS current is overstated.
+Sign-off adds 2.5 mW to each ``fakeram_256x128`` and 3 mW to the ``fakeram7_64x256`` on top of their Liberty
 power.
 
 * Liberty power of a macro clocked in each cycle: 2 x 1.345 pJ / 909 ps + 0.129 mW leakage = 3.09 mW
@@ -900,7 +902,7 @@ Sign-off targets
 ================
 
 Timing is signed off at SS (0.63 V, 100 C) with on-chip variation, hold also at FF. Power and IR drop
-are taken at TT. The ``signoff`` configuration ``signoff/sheema_rst.toml`` includes the locked limits,
+are taken at TT, and the project script judges IR drop at SS as well. The ``signoff`` configuration ``signoff/sheema_rst.toml`` includes the locked limits,
 with the modes ``func`` and ``shift``.
 
 .. list-table::
@@ -930,7 +932,7 @@ with the modes ``func`` and ``shift``.
      - project script
    * - static IR drop per rail
      - at most 3%
-     - ``signoff`` ir
+     - ``signoff`` ir at TT, project script at TT and SS
    * - signal and supply layers
      - M1 to M7
      - ``signoff`` routing

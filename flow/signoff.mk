@@ -54,16 +54,20 @@ check-clock: $(FINAL_ODB)
 	done; \
 	test $$failed -eq 0
 
-# The drop is judged at the typical corner, as sign-off's ir check does, with the cell power that the command's
-# power check has just written from the workload.
+# The drop is judged at the typical corner, as sign-off's ir check does, and at the slow corner of the statement
+# of work's targets. Both take the cell power that the command's power check has just written from the workload
+# at TT, so the SS figure draws that power from the lower supply, which overstates its current.
 check-ir: $(FINAL_ODB) $(PNR_DIR)/3_pdn.odb
 	@mkdir -p $(SIGNOFF_DIR)/ir
-	@IN_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=TT FEED_POINTS=$(PNR_DIR)/feed_points.toml \
-	  LIMITS=signoff/sheema_rst.limits.toml INSTANCE_POWER=$(SIGNOFF_OUT)/power/instances.tsv \
-	  REPORT_DIR=$(SIGNOFF_DIR)/ir PYTHON=$(PYTHON) \
-	  $(OPENROAD) -no_splash -exit flow/check_ir.tcl > $(SIGNOFF_DIR)/ir/check_ir.log 2>&1; \
-	status=$$?; \
-	grep 'check_ir: ' $(SIGNOFF_DIR)/ir/check_ir.log || echo "check_ir: no verdict in $(SIGNOFF_DIR)/ir/check_ir.log"; \
-	test $$status -eq 0
+	@failed=0; \
+	for corner in TT SS; do \
+	  IN_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=$$corner FEED_POINTS=$(PNR_DIR)/feed_points.toml \
+	    LIMITS=signoff/sheema_rst.limits.toml INSTANCE_POWER=$(SIGNOFF_OUT)/power/instances.tsv \
+	    REPORT_DIR=$(SIGNOFF_DIR)/ir PYTHON=$(PYTHON) \
+	    $(OPENROAD) -no_splash -exit flow/check_ir.tcl > $(SIGNOFF_DIR)/ir/check_ir_$$corner.log 2>&1 || failed=1; \
+	  grep 'check_ir: ' $(SIGNOFF_DIR)/ir/check_ir_$$corner.log \
+	    || { echo "check_ir: no verdict in $(SIGNOFF_DIR)/ir/check_ir_$$corner.log"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
 
 .PHONY: signoff signoff-run feed-points check-clock check-ir

@@ -167,12 +167,22 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - 6,082
      - Route 8: scan inputs buffered; Whole sign-off of run route 8
    * - route 9
-     - RTL 5d56949 (frozen), placement of route 8
-     - global route and repair; detailed route unfinished
-     - -0.2
-     - -0.2
-     - +6.5 (FF)
+     - RTL 5d56949 (frozen), placement of route 8, flow e0d3b1f
+     - repaired, routed again, extracted, GDS, whole ``signoff``
+     - +5.7
      - 0
-     - not routed
-     - 6,085
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 6,087
      - Route 9: clock leaf buffers at their registers
+   * - route 10
+     - RTL 5d56949 (frozen), routed database of route 9, flow 29e6fb2
+     - repaired, routed again, extracted, GDS, whole ``signoff`` (PASS)
+     - +4.7
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 6,088
+     - Route 10: electrical repair at both corners; Whole sign-off of run route 10

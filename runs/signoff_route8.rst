@@ -51,7 +51,8 @@ net past the limit at SS::
    fail slew/func/SS: 1 pins over; worst place11953/A 0.321 ns (at most 0.32)
 
 Neither the global-route estimate nor the repair stage's own extraction reads these pins over the
-limit, so no repair stage has seen them.
+limit, so no repair stage has seen them. Run route 10 later showed that the repair stage's extraction did read
+them at FF, and that its ``repair_design`` judged slew at the first scene (SS) only.
 
 The project's own checks on the same database: ``check-clock`` passed in both modes at both corners,
 ``four-state`` passed 4 runs, ``scan-shift`` passed all 9 chains, ``slvt``, ``gds-layers`` and
