@@ -186,3 +186,13 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - 0
      - 6,088
      - Route 10: electrical repair at both corners; Whole sign-off of run route 10
+   * - route 11
+     - RTL 5d56949 (frozen), clean clone, flow 29e6fb2
+     - ``make signoff`` from synthesis: GDS, whole ``signoff`` (PASS), own checks (9 of 9)
+     - +4.7
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 6,088
+     - Route 11: make signoff from a clean clone
