@@ -896,7 +896,8 @@ The placement that first met its target (run place 6, commit 3eead6c) holds 34,7
 after scan replacement, electrical and timing repair, without its 7,879 taps. The planned size is
 corrected to that count, about 35,000 placed cells. After the clock tree, routing and the repair
 after extraction, run route 3 holds 39,297 standard cells. The frozen RTL places 35,773 (run
-route 6), and after its repair stage run route 7 holds 39,722.
+route 6), and after its repair stage run route 7 holds 39,722. The signed-off layout of run route 11
+places 35,792 and holds 39,757 after its repair stage.
 
 Sign-off targets
 ================
