@@ -45,3 +45,7 @@ and drops 17.7 mV on VDD and 18.9 mV on VSS. The SS figure takes the workload's 
 draws it from 0.63 V, and every macro's power is the typical Liberty view plus the specification's
 assumed figure, so it is an estimate that overstates the logic's current. It passes by 0.03 mV, and
 any growth of the current in that tile, or of the grid's resistance there, would break it.
+
+``make views`` was then run on the same build and wrote the hand-off views: the abstract LEF, the
+netlist, Liberty timing models at SS, TT and FF, the SPEF, the GDS and both SDC files. The views
+themselves were not checked beyond their being written without an error.
