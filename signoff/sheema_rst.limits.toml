@@ -71,3 +71,8 @@ min = 1.1
 [[goal]]
 figure = "bench_lookup_latency"
 max = 13
+
+# outline at RTL freeze: 559.872 x 114.480 um die from 52% starting utilization at 5:1
+[[goal]]
+figure = "die_area_um2"
+max = 64100
