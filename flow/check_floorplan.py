@@ -120,6 +120,12 @@ utilization = 100.0 * area / (core.dx() * core.dy())
 check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
       f"{utilization:.2f} % against {UTILIZATION} %")
 check("outline", abs(core.dx() / core.dy() - ASPECT) <= 0.1, f"core aspect {core.dx() / core.dy():.2f}")
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+for name, box in (("die_area", die), ("core_area", core)):
+    fixed = [round(float(value) * dbu) for value in settings.evalTclString(f"return ${name}").split()]
+    found = [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
+    check(f"{name} fixed", found == fixed, f"{[value / dbu for value in found]} against {[value / dbu for value in fixed]}")
 
 database = load(placed_odb)
 block = database.getChip().getBlock()

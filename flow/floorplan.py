@@ -6,9 +6,6 @@ from collections import deque
 
 from openroad import Design, Tech
 
-UTILIZATION = 0.52
-ASPECT = 5.0
-MARGIN = 2.16
 HALO = 2.16
 ROW_MIN = 14.0
 SNAP_X = 0.054
@@ -216,17 +213,16 @@ for inst in block.getInsts():
         scan_growth += scan_master.getWidth() * scan_master.getHeight() - area
         area = scan_master.getWidth() * scan_master.getHeight()
     cell_area += area
-core_area = (cell_area + macro_area) / UTILIZATION
 
 # core and die
-core_height = snap(math.sqrt(core_area / ASPECT), SNAP_Y, dbu)
-core_width = snap(core_area / core_height, SNAP_X * 8, dbu)
-margin = round(MARGIN * dbu)
-die = (0, 0, core_width + 2 * margin, core_height + 2 * margin)
-core = (margin, margin, margin + core_width, margin + core_height)
-micron = [value / dbu for value in core]
+# The outline is a fixed figure of the settings, so a netlist that no longer fits shows as a utilization off
+# the target in the floorplan check rather than as a moved outline.
+die = tuple(round(float(value) * dbu) for value in setting(design, "die_area").split())
+core = tuple(round(float(value) * dbu) for value in setting(design, "core_area").split())
+core_width = core[2] - core[0]
+core_height = core[3] - core[1]
 tcl(design, "initialize_floorplan -site {} -die_area {{{}}} -core_area {{{}}}".format(
-    setting(design, "site"), " ".join(str(value / dbu) for value in die), " ".join(str(value) for value in micron)))
+    setting(design, "site"), " ".join(str(value / dbu) for value in die), " ".join(str(value / dbu) for value in core)))
 
 # routing tracks
 tcl(design, "source $tracks_tcl")

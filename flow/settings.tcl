@@ -14,6 +14,10 @@ set min_routing_layer M2
 set min_clock_routing_layer M5
 set max_routing_layer M7
 
+# outline, fixed at RTL freeze (commit 5d56949) from 52% starting utilization at 5:1
+set die_area {0 0 559.872 114.480}
+set core_area {2.16 2.16 557.712 112.320}
+
 # standard cells, LVT first
 set vt_tags {L R SL}
 set vt_names {LVT RVT SLVT}
