@@ -12,6 +12,7 @@ include flow/backend.mk
 include flow/ci.mk
 include flow/signoff.mk
 include flow/views.mk
+include flow/paths.mk
 
 help:
 	@echo "make bench      testbench runs on the RTL (Verilator)"
@@ -20,6 +21,7 @@ help:
 	@echo "make final      clock tree, routing, repair after extraction, GDS and SPEF"
 	@echo "make signoff    the signoff command and the project's own checks on the final database"
 	@echo "make views      hand-off views (LEF, Liberty, netlist, SPEF, GDS, SDC) in build/views"
+	@echo "make paths      worst setup and hold slack by path group on the final database"
 	@echo "make ci         the checks that CI runs"
 	@echo "make model      Murphi models (outside CI)"
 
