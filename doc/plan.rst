@@ -728,41 +728,109 @@ the figures above, and the global-route congestion map must show no overflow.
 Cycle budgets
 -------------
 
-The macro clocks arrive 40 ps ahead of the flops that drive the macros (see Clock distribution). The
-macro figures are the typical view with the 10% derate.
+The budgets were planned with the macro clocks 40 ps ahead of the flops that drive the macros (see
+Clock distribution). As the setup check sees them at SS on the signed-off layout, the leads run from
+16 to 100 ps, so the budgets below take the lead of each level (run route 11, ``make paths``,
+``runs/paths_route11.rst``). The macro figures are the typical view with the 10% derate, which the
+SDC applies to delays only, so the macros' setup and hold checks are 50 ps. The last column is the
+worst setup slack at SS in ``func`` in run route 11.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 35 25
+   :widths: 28 30 17 25
 
    * - path
      - budget
      - left for logic and wire
+     - worst slack, run route 11
    * - row register to next macro input
-     - 909 - 40 - 27 - 55 (setup)
-     - 787 ps
+     - 909 - lead - 27 - 50 (setup)
+     - 732 to 816 ps
+     - +6.6 ps (root to L1)
    * - row register to flop, and flop to flop
      - 909 - 27
      - 882 ps
+     - +4.7 ps (in the engine)
    * - macro output to row register
-     - 909 + 40 - 27 - 240 (clock to output)
-     - 682 ps
+     - 909 - lead - 27 - 240 (clock to output)
+     - 621 to 689 ps
+     - +218.4 ps (leaf)
    * - ``lk_`` input to register, register to ``lk_`` output
      - 909 - 364 (40%) - 27
      - 518 ps
+     - +31.1 ps (``lk_req_valid``)
    * - ``upd_`` input or output
      - 909 - 455 (50%) - 27
      - 427 ps
+     - +13.7 ps (``upd_req_valid``)
    * - ``ring_`` input or output
      - 5,000 - 2,250 (45%) - 27
      - 2,723 ps
+     - +2,277.0 ps (``ring_out_ready``)
 
-The 787 ps covers the clock to output of the row register, the compare of all separators in parallel,
-the child select and the address mux into L1 and L2. The L2 compare ends in the L3 address register
-within the 882 ps, less the clock to output and setup of the flops, and the following cycle carries the
-address to the L3 macros within 787 ps. The root compares take the 518 ps of the ``lk_`` input budget,
-with the key fanned out to the 31 comparators as a buffer tree. The 682 ps covers the transport of the
-read data and the bank mux, and is tightest for the leaf group.
+The lead is that of the capturing clock over the launching one as the setup check sees it, with the
+pessimism removed: into a macro the macro clock's lead over the launching register's, out of a macro
+the row register's lead over the macro's. The table gives it on the worst path into each level's macros
+(setup at SS, run route 11). From the request register the L1 clock leads by the planned 20 ps or
+so, but the root separators sit on gated branches that are clocked 18 ps later, and the tree placed the
+L2, L3 and leaf macro clocks 69 to 100 ps ahead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro inputs
+     - from
+     - lead
+     - left for logic and wire
+     - worst slack
+   * - L1
+     - request register
+     - 16 ps
+     - 816 ps
+     - +9.6 ps
+   * - L1
+     - root separators
+     - 45 ps
+     - 787 ps
+     - +6.6 ps
+   * - L2
+     - L1 row register
+     - 88 ps
+     - 744 ps
+     - +19.5 ps
+   * - L3
+     - L3 address register
+     - 69 ps
+     - 764 ps
+     - +452.0 ps
+   * - leaf
+     - leaf pointer register
+     - 100 ps
+     - 732 ps
+     - +199.4 ps
+
+Into a macro, the budget covers the clock to output of the row register, the compare of all separators
+in parallel, the child select and the address mux into L1 and L2. The L2 compare ends in the L3 address
+register within the 882 ps, less the clock to output and setup of the flops, at +24.5 ps, and the
+following cycle carries the address to the L3 macros with 452 ps to spare. The L3 compare ends in the
+leaf pointer register at +20.6 ps, and the leaf check in the result register at +49.0 ps.
+
+Out of a macro, the budget covers the transport of the read data and the bank mux, less the setup of
+the row register. The L2 and L3 macro clocks lead their row registers by 47 and 30 ps, and the L1 and
+leaf macro clocks lag theirs by 21 and 7 ps. The leaf group is the tightest, at +218.4 ps.
+
+The root compares run from the request register, in the cycle after the handshake (see Lookup
+pipeline). The ``lk_`` input budget carries the handshake into the ``lk_req_ready`` register
+(+31.1 ps) and ``lk_rsp_ready`` into the queue head (+34.0 ps). An input delay counts from the mean
+register clock at its late arrival (591 ps at SS), and the capturing register's clock is taken early
+(508 ps at the ``lk_req_ready`` register) with no pessimism removed, which takes 69 to 83 ps from the
+``lk_`` and ``upd_`` input budgets. The tightest port path is ``upd_req_valid`` into the engine's
+command register, at +13.7 ps.
+
+The root compare into the L1 address is no longer the tightest path of the block. In run route 11 a
+path inside the update engine (``engine.pass`` to ``engine.held_sep``) has the worst setup slack,
++4.7 ps, ahead of the root compare (+6.6 ps) and the engine's enables of the root separator clock
+gates (+7.1 ps).
 
 Clock distribution
 ==================
