@@ -58,6 +58,13 @@ if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> supply]} {
   error "check_ir: no nom_voltage in $lib_file"
 }
 unset text
+# A project target below the limit may be set for this corner.
+if {[info exists ::env(DROP_PCT)] && $::env(DROP_PCT) ne ""} {
+  if {![string is double -strict $::env(DROP_PCT)] || $::env(DROP_PCT) > $drop_pct} {
+    error "check_ir: DROP_PCT $::env(DROP_PCT) is not a figure at or below the limit of $drop_pct %"
+  }
+  set drop_pct $::env(DROP_PCT)
+}
 set limit_mv [expr {$drop_pct / 100.0 * $supply * 1000.0}]
 
 read_db $::env(IN_ODB)
@@ -180,6 +187,20 @@ if {[info exists ::env(INSTANCE_POWER)] && $::env(INSTANCE_POWER) ne ""} {
     error "check_ir: no cell power in $::env(INSTANCE_POWER)"
   }
   set logic_power "from $::env(INSTANCE_POWER), [dict size $cell_power] cells"
+} elseif {[info exists ::env(ACTIVITY)] && $::env(ACTIVITY) ne ""} {
+  if {![file exists $::env(ACTIVITY)]} {
+    error "check_ir: $::env(ACTIVITY) not found"
+  }
+  # With ACTIVITY, the pin activities of the workload window, as sign-off's power check recorded them, drive
+  # the Liberty power of this corner.
+  namespace eval ::so {}
+  source $::env(ACTIVITY)
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      dict set cell_power [$inst getName] [lindex [sta::instance_power [get_cells [$inst getName]] [sta::cmd_scene]] 3]
+    }
+  }
+  set logic_power "workload activity of $::env(ACTIVITY) at $corner, [dict size $cell_power] cells"
 } else {
   set logic_power "inputs at an activity of $input_activity"
 }
@@ -325,6 +346,9 @@ puts $report [format "static IR drop at %s, supply %.3f V, limit %s%% = %.1f mV,
   $drop_pct $limit_mv $parasitics]
 puts $report "macros clocked in every cycle: [join $busy {, }]; every other macro clock gated"
 puts $report "logic power $logic_power"
+puts $report [format "standard cell power %.2f mW, macro power %.2f mW" \
+  [expr {1000.0 * [tcl::mathop::+ 0.0 {*}[dict values $cell_power]]}] \
+  [expr {1000.0 * ([tcl::mathop::+ 0.0 {*}[dict values $powers]] - [tcl::mathop::+ 0.0 {*}[dict values $cell_power]])}]]
 puts $report [format "feed points: %d VDD, %d VSS" [llength [lsearch -all $feed_points {VDD *}]] \
   [llength [lsearch -all $feed_points {VSS *}]]]
 puts $report [format "%-12s %10s %9s %9s" tile_um current_mA VDD_mV VSS_mV]

@@ -115,8 +115,9 @@ report_scenes before
 # repair
 # Every scene is active, so both modes are repaired at once. A net whose pins change loses its extracted
 # parasitics and is then timed without wire. Pin swaps and cloning promised 20 ps of setup here that the routed
-# result did not keep, so setup repair only sizes cells and swaps Vt, which leaves every net as extracted. The hold
-# margin covers the 2 ps by which this session and sign-off differ, and the wire of each new hold buffer.
+# result did not keep, so setup repair only sizes cells and swaps Vt, which leaves every net as extracted. Hold is
+# repaired to 8 ps, which keeps 6 ps for flat timing at the top, where hold inside a block reads 4 to 6 ps worse
+# than the block alone, and 2 ps for the wire of each new hold buffer.
 remove_fillers
 set places_before [cell_places $block]
 set pins_before [net_pins $block $places_before]
@@ -133,8 +134,8 @@ repair_timing -setup -setup_margin 5 -sequence vt_swap
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
   repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 }
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 2.0} {
-  repair_timing -hold -setup_margin 0 -hold_margin 5
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 8.0} {
+  repair_timing -hold -setup_margin 0 -hold_margin 8
 }
 set places_repaired [cell_places $block]
 set geometry_changed [expr {$places_repaired ne $places_before || [net_pins $block $places_repaired] ne $pins_before}]

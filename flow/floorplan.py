@@ -122,6 +122,22 @@ def write_cuts(block, macros, cell_x, path):
     strap_pitch = float(env("M6_STRAP_PITCH")) * dbu
     strap_share = 2 * round((strap_width + 0.096 * dbu) / m6_pitch) * m6_pitch / strap_pitch
 
+    # Once the grid exists, the M6 tracks under its straps are counted where they lie, the feed-row straps
+    # included. Before it, the regular strap plan stands for them.
+    straps = []
+    for net_name in ("VDD", "VSS"):
+        net = block.findNet(net_name)
+        for swire in net.getSWires() if net else []:
+            for box in swire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == "M6" and box.getDX() > core.dx() // 2:
+                    straps.append((box.yMin() - 0.048 * dbu, box.yMax() + 0.048 * dbu))
+
+    def free_m6(low, high):
+        tracks = [y for y in range(core.yMin() + round(0.016 * dbu), core.yMax(), round(m6_pitch)) if low < y < high]
+        if not straps:
+            return int(len(tracks) * (1 - strap_share))
+        return sum(1 for y in tracks if not any(bottom < y < top for bottom, top in straps))
+
     spans = []
     for net in block.getNets():
         if is_clock_net(net):
@@ -143,16 +159,19 @@ def write_cuts(block, macros, cell_x, path):
 
     worst = 0
     with open(path, "w") as out:
-        out.write(f"M6 straps take {100 * strap_share:.1f} % of the M6 tracks\n\n")
+        if straps:
+            out.write(f"M6 straps take {100 * (1 - free_m6(core.yMin(), core.yMax()) / len(range(core.yMin() + round(0.016 * dbu), core.yMax(), round(m6_pitch)))):.1f} % of the M6 tracks, as built\n\n")
+        else:
+            out.write(f"M6 straps take {100 * strap_share:.1f} % of the M6 tracks, as planned\n\n")
         out.write(f"{'cut':12} {'x_um':>8} {'crossing':>9} {'beside':>8} {'over':>6} {'free_M6':>8} {'share':>7}\n")
         for name, inst in sorted(macros.items(), key=lambda item: item[1].getBBox().xMin()):
             box = inst.getBBox()
             cut = (box.xMin() + box.xMax()) / 2
             crossing = sum(1 for low, high in spans if low < cut < high)
             beside = core.dy() - box.getDY()
-            beside_tracks = int(beside / m4_pitch + beside / m6_pitch * (1 - strap_share))
+            beside_tracks = int(beside / m4_pitch) + free_m6(core.yMin(), box.yMin()) + free_m6(box.yMax(), core.yMax())
             over = max(0, crossing - int(0.7 * beside_tracks))
-            free = int(box.getDY() / m6_pitch * (1 - strap_share))
+            free = free_m6(box.yMin(), box.yMax())
             worst = max(worst, over / free)
             out.write(f"{name:12} {cut / dbu:8.2f} {crossing:9d} {beside_tracks:8d} {over:6d} {free:8d} "
                       f"{100 * over / free:6.1f}%\n")

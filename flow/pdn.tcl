@@ -25,6 +25,11 @@ set m7_offset 5.4
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -pitch $m7_pitch -offset $m7_offset -starts_with POWER -snap_to_grid
 
+# A second set of M7 straps a quarter pitch over gives each net a strap every 5 um on average. M7 carries almost
+# no signals, and at SS the drop in the L1 tile ran along the M7 straps between the feed rows (run route 11).
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset [expr {$m7_offset + $m7_pitch / 4}] -starts_with GROUND -snap_to_grid
+
 # feed bundles
 # The feed points lie on every fifth M7 strap of a net. Each of these gets a strap of its net 18 tracks to
 # either side, because alone it would carry a feed point's whole current along M7 to the nearest M6
@@ -52,14 +57,55 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
 
-# M6 share of the straps
+# feed rows
+# At SS, half the drop in the worst tile lay within 4 um of its feed point, where the fed M7 strap carried the
+# point's whole current to the next M6 crossings (run route 11). Each gap between the M6 straps on either side of a
+# feed row therefore takes one more strap of each net, so the current spreads over M6 to the neighbouring M7
+# straps within a micron of the point. The straps of the first pass give the gaps, and the grid is then built
+# again with the added straps.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set m6 [[ord::get_db_tech] findLayer M6]
+set m6_straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m6 && [$box getDX] > [$core dx] / 2} {
+        lappend m6_straps [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+set m6_straps [lsort -integer -unique $m6_straps]
+set feed_rows [list [expr {[$core yMin] + [$core dy] / 4}] [expr {[$core yMin] + 3 * [$core dy] / 4}]]
+set feed_straps 0
+pdngen -ripup
+foreach row $feed_rows {
+  set gaps {}
+  foreach low $m6_straps high [lrange $m6_straps 1 end] {
+    if {$high ne {} && $high > $row - 3 * $dbu && $low < $row + 3 * $dbu} {
+      lappend gaps [list $low $high [expr {abs(($low + $high) / 2 - $row)}]]
+    }
+  }
+  foreach gap [lrange [lsort -integer -index 2 $gaps] 0 1] {
+    lassign $gap low high
+    # one strap of each net, a third and two thirds into the gap, on the M6 track grid
+    foreach net {VDD VSS} fraction {0.333 0.667} {
+      set y [expr {$low + round(($high - $low) * $fraction / (0.064 * $dbu)) * round(0.064 * $dbu)}]
+      add_pdn_stripe -grid core -layer M6 -width $::env(M6_STRAP_WIDTH) -nets $net -number_of_straps 1 \
+        -pitch [expr {[$core dy] / double($dbu)}] -offset [expr {double($y - [$core yMin]) / $dbu}]
+      incr feed_straps
+    }
+  }
+}
+pdngen
+puts "M6 straps added at the feed rows: $feed_straps"
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# M6 share of the straps
 set m6_pitch [expr {round(0.064 * $dbu)}]
 set m6_half [expr {round(0.016 * $dbu) + round(0.032 * $dbu)}]
 set probe_x [expr {([$core xMin] + [$core xMax]) / 2}]

@@ -54,16 +54,20 @@ check-clock: $(FINAL_ODB)
 	done; \
 	test $$failed -eq 0
 
-# The drop is judged at the typical corner, as sign-off's ir check does, and at the slow corner of the statement
-# of work's targets. Both take the cell power that the command's power check has just written from the workload
-# at TT, so the SS figure draws that power from the lower supply, which overstates its current.
+# The drop is judged at the typical corner, as sign-off's ir check does, with the cell power of its power check,
+# and at the slow corner of the statement of work's targets, with the cell power of the same workload activity
+# computed from the SS libraries. At SS the project holds the drop to 2.7%, a tenth under the limit, because the
+# macro power is an estimate.
+IR_TT := INSTANCE_POWER=$(SIGNOFF_OUT)/power/instances.tsv
+IR_SS := ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl DROP_PCT=2.7
+
 check-ir: $(FINAL_ODB) $(PNR_DIR)/3_pdn.odb
 	@mkdir -p $(SIGNOFF_DIR)/ir
 	@failed=0; \
 	for corner in TT SS; do \
-	  IN_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=$$corner FEED_POINTS=$(PNR_DIR)/feed_points.toml \
-	    LIMITS=signoff/sheema_rst.limits.toml INSTANCE_POWER=$(SIGNOFF_OUT)/power/instances.tsv \
-	    REPORT_DIR=$(SIGNOFF_DIR)/ir PYTHON=$(PYTHON) \
+	  if [ $$corner = TT ]; then power="$(IR_TT)"; else power="$(IR_SS)"; fi; \
+	  env $$power IN_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=$$corner FEED_POINTS=$(PNR_DIR)/feed_points.toml \
+	    LIMITS=signoff/sheema_rst.limits.toml REPORT_DIR=$(SIGNOFF_DIR)/ir PYTHON=$(PYTHON) \
 	    $(OPENROAD) -no_splash -exit flow/check_ir.tcl > $(SIGNOFF_DIR)/ir/check_ir_$$corner.log 2>&1 || failed=1; \
 	  grep 'check_ir: ' $(SIGNOFF_DIR)/ir/check_ir_$$corner.log \
 	    || { echo "check_ir: no verdict in $(SIGNOFF_DIR)/ir/check_ir_$$corner.log"; failed=1; }; \
