@@ -9,7 +9,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # shift mode
 # Scan enable is high while shifting, so every scan flop takes its scan input and every clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
+# The case is set on the flops' scan enables and not on the port, because with the test enable of a clock gate held
+# at 1 the timer takes the gate's clock arc as off and leaves the registers behind it without a clock. The gates
+# then see scan_en as an input of the mode.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 # Scan mode is high in test, so every register's reset comes straight from its reset pin.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -45,7 +48,7 @@ set_output_delay {*}$ring_clock -max [expr {0.40 * 10000}] [get_ports {scan_out[
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[8]}]
 
 # core ports
-set core_in [get_ports {rst_n lk_req_valid lk_req_addr* lk_req_tag* lk_rsp_ready upd_req_valid upd_req_data* upd_rsp_ready}]
+set core_in [get_ports {rst_n scan_en lk_req_valid lk_req_addr* lk_req_tag* lk_rsp_ready upd_req_valid upd_req_data* upd_rsp_ready}]
 set core_out [get_ports {lk_req_ready lk_rsp_valid lk_rsp_tag* lk_rsp_fault lk_rsp_node* lk_rsp_addr* lk_rsp_perm* upd_req_ready upd_rsp_valid upd_rsp_tag* upd_rsp_status*}]
 set_input_delay {*}$core_clock -max [expr {0.40 * 10000}] $core_in
 set_input_delay {*}$core_clock -min 0 $core_in

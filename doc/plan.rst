@@ -885,11 +885,15 @@ from the VDD points. They stand for the bump plan of the package.
      - 0.12 um, one of each net every 2.7 um
      - a row end at a macro halo lies at most 2.6 um of rail from a strap of its net
    * - M6
-     - 0.288 um at a pitch of 4.32 um, 17.8% of the tracks
+     - 0.288 um at a pitch of 4.352 um, 17.8% of the tracks
      - the lengthwise signals over the macros keep the rest
+   * - M6 at the feed rows
+     - one more strap of each net in each of the two gaps next to a feed row, eight in all, 20.6% of the
+       tracks with the regular straps
+     - the fed M7 strap carried each point's current alone to M6 crossings 4.35 um apart
    * - M7
-     - 0.544 um, one of each net every 9.984 um
-     - every feed point lies within 1 um of a strap of its net
+     - 0.544 um, two sets a quarter pitch apart, each with one strap of each net every 9.984 um
+     - every feed point lies within 1 um of a strap of its net, and the run between the feed rows is halved
    * - M7 at the feed points
      - two more straps of the net, 1.152 um to each side of the fed strap
      - a single fed strap carried the whole feed current to the M6 crossings
@@ -900,14 +904,20 @@ from the VDD points. They stand for the bump plan of the package.
 With one strap at each feed point, 3 by 2 V6 cuts and M5 every 5.4 um, sign-off read 3.31% on VDD and
 3.25% on VSS (run route 2). Setting the resistance of one layer at a time to nearly zero showed M7
 (13.5 mV of 23.2 mV) and M6 (10.0 mV) as the largest parts. The grid above read 2.35% and 2.42% with
-the project's own IR report on the same placement and power.
+the project's own IR report on the same placement and power. At SS, with the cell power of the workload
+computed from the SS libraries, the route 11 layout still read 18.32 mV on VSS, and nearly all of it lay
+between the feed point and the M7 straps around it (Sheema-RST run records, IR drop at SS on SS power). The
+M6 straps at the feed rows and the second M7 set take it to 12.98 mV on the same layout.
 
 IR budget
 ---------
 
-The static drop is judged at the typical corner (0.70 V), where 3% allows 21 mV on each rail. The
-project's own check also judges it at SS (0.63 V), the corner of the statement of work's targets, where
-3% allows 18.9 mV. It takes the workload's cell power at TT there too, so the SS current is overstated.
+The static drop is judged at the typical corner (0.70 V), where 3% allows 21 mV on each rail, with the
+workload's cell power at TT. The project's own check also judges it at SS (0.63 V), the corner of the
+statement of work's targets, with the cell power of the same workload window computed from the SS
+libraries. There the project holds each rail to 2.7% (17.0 mV), a tenth under the 3% limit, because the
+macro power is an estimate. A chip that places the block takes its drop on top of its own grid's, so the
+block's share of the chip's budget is the figure that the own check reports.
 Sign-off adds 2.5 mW to each ``fakeram_256x128`` and 3 mW to the ``fakeram7_64x256`` on top of their Liberty
 power.
 

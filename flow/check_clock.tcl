@@ -11,6 +11,8 @@ set corner_libs [dict create slow SS fast FF]
 if {![dict exists $corner_libs $corner]} {
   error "check_clock: unknown corner $corner, expected slow or fast"
 }
+# targets of the plan for clk in func, ps
+set clock_targets [dict create slow [dict create insertion 560.0 skew 70.0] fast [dict create insertion 300.0 skew 40.0]]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/$mode.sdc"}]
 foreach file [list $::env(IN_ODB) $sdc_file] {
   if {![file exists $file]} {
@@ -168,6 +170,19 @@ foreach clock {clk ring_clk} {
   }
   puts $report [format "%-9s %6d %6d %9.1f %9.1f %9.1f %8.1f %s" $clock $tree_cells [llength $flop_arrivals] \
     $insertion_min $flop_mean $insertion_max [expr {$insertion_max - $insertion_min}] $macro_columns]
+  if {$clock eq "clk" && $mode eq "func"} {
+    set target [dict get $clock_targets $corner]
+    if {$insertion_max > [dict get $target insertion]} {
+      lappend failures [format "clk insertion %.1f ps over the target of %.1f ps" $insertion_max \
+        [dict get $target insertion]]
+    }
+    if {$insertion_max - $insertion_min > [dict get $target skew]} {
+      lappend failures [format "clk skew %.1f ps over the target of %.1f ps" [expr {$insertion_max - $insertion_min}] \
+        [dict get $target skew]]
+    }
+    lappend notes [format "clk targets at %s: insertion %.1f ps, skew %.1f ps" $corner [dict get $target insertion] \
+      [dict get $target skew]]
+  }
   if {$unclocked} {
     lappend notes "$unclocked clock pins of $clock get no rising edge from the timer in $mode and are left out above"
   }
