@@ -9,7 +9,7 @@ FINAL_GDS := $(PNR_DIR)/10_final.gds
 FINAL_SPEF := $(PNR_DIR)/10_final.spef
 
 # the command and the project's own checks, each judged on its own, with the plain count as the last line
-SIGNOFF_STEPS := signoff-run feed-points check-clock check-ir four-state scan-shift slvt gds-layers check-floorplan
+SIGNOFF_STEPS := signoff-run feed-points check-clock check-ir four-state scan-shift slvt gds-layers check-floorplan views-check
 
 signoff: $(FINAL_ODB) $(FINAL_GDS)
 	@mkdir -p $(SIGNOFF_DIR)
