@@ -129,7 +129,11 @@ if {[info exists ::env(IR_NET)]} {
     set_pdnsim_inst_power -inst $name -power $power_w
   }
   close $channel
-  analyze_power_grid -net $net -voltage_file $::env(IR_VOLTAGE_FILE)
+  if {[info exists ::env(IR_CURRENT_FILE)]} {
+    analyze_power_grid -net $net -voltage_file $::env(IR_VOLTAGE_FILE) -enable_em -em_outfile $::env(IR_CURRENT_FILE)
+  } else {
+    analyze_power_grid -net $net -voltage_file $::env(IR_VOLTAGE_FILE)
+  }
   exit
 }
 
@@ -263,11 +267,17 @@ proc solve {pass powers} {
     set ::env(IR_NET) $net
     set ::env(IR_POWER_TABLE) $table
     set ::env(IR_VOLTAGE_FILE) $file
+    if {$pass eq "final"} {
+      set ::env(IR_CURRENT_FILE) $::env(REPORT_DIR)/ir_${::corner}_${pass}_${net}_current.csv
+    }
     set log $::env(REPORT_DIR)/ir_${::corner}_${pass}_$net.log
     if {[catch {exec openroad -no_splash -exit [info script] > $log 2>@1}]} {
       error "check_ir: the $net solve failed, see $log"
     }
     unset ::env(IR_NET)
+    if {[info exists ::env(IR_CURRENT_FILE)]} {
+      unset ::env(IR_CURRENT_FILE)
+    }
     if {![file exists $file]} {
       error "check_ir: the $net solve wrote no $file"
     }
@@ -373,7 +383,20 @@ puts $report [format "worst tile %s on %s: %.2f mV at (%s), %.2f%% of %.3f V" $w
   $worst_place $worst_pct $supply]
 close $report
 
+# current of each feed point in the judged pass
+set feed_file $::env(REPORT_DIR)/ir_${corner}_feed_currents.txt
+file delete $feed_file
+foreach net {VDD VSS} {
+  if {[catch {exec $python flow/feed_currents.py $::env(FEED_POINTS) $net \
+      $::env(REPORT_DIR)/ir_${corner}_final_${net}_current.csv >> $feed_file} message]} {
+    error "check_ir: feed point currents of $net not read: $message"
+  }
+}
+
 set report [open $report_file]
+puts [read $report]
+close $report
+set report [open $feed_file]
 puts [read $report]
 close $report
 if {$worst_mv > $limit_mv} {
