@@ -5,8 +5,8 @@ Sheema-RST chip integration reference
 This manual is for the engineer who places ``sheema_rst`` on the chip. It lists the hand-off views and
 how they are made and checked, the outline and what may be routed over the block, the pins, clocks,
 port budgets, resets, scan, power, the two instances on one die, and what was not run or checked.
-The ports and their behaviour are specified in the interface specification (``doc/interface.rst``)
-and the design in the specification (``doc/plan.rst``); this manual repeats what integration needs.
+The ports and their behaviour are specified in the Sheema-RST interface specification
+and the design in the Sheema-RST specification. This manual repeats what integration needs.
 
 Figures that the closure run now going on may change (insertion delays, feed point currents, IR
 drop) are those of run route 11, the signed-off layout, and say so where they stand. They come from
@@ -317,7 +317,7 @@ reset answers ring accesses to core registers with the error bit.
 
    * - reset
      - minimum
-     - reason (doc/plan.rst, Minimum reset lengths)
+     - reason (Sheema-RST specification, Minimum reset lengths)
    * - ``rst_n``
      - 4 ns
      - the ports stop accepting before the pin rises, 3 ``clk`` periods = 2.73 ns, plus margin

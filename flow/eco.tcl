@@ -129,13 +129,15 @@ repair_design -slew_margin 10
 
 # A Vt swap keeps the cell's layout and every wire, so it comes first, and cells are sized or added only where
 # swaps leave a miss. The router run after added cells stopped on DRT-1231 in runs route 5 and route 6 and then
-# routed the whole design again, so a repair that needs no new geometry skips it.
-repair_timing -setup -setup_margin 5 -sequence vt_swap
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
-  repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+# routed the whole design again, so a repair that needs no new geometry skips it. Setup is repaired to 10 ps, so
+# that at least the 4.7 ps of run route 11 remains, and the hold repair may not take setup below 5 ps. The swaps
+# draw on the SLVT share, 8.8% of the cells in run route 11 against 35% allowed.
+repair_timing -setup -setup_margin 10 -sequence vt_swap
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 5.0} {
+  repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 }
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 8.0} {
-  repair_timing -hold -setup_margin 0 -hold_margin 8
+  repair_timing -hold -setup_margin 5 -hold_margin 8
 }
 set places_repaired [cell_places $block]
 set geometry_changed [expr {$places_repaired ne $places_before || [net_pins $block $places_repaired] ne $pins_before}]
