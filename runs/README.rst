@@ -196,3 +196,23 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - 0
      - 6,088
      - Route 11: make signoff from a clean clone
+   * - paths 11
+     - database of run route 11 (RTL 5d56949, flow 29e6fb2), report of f3a012b
+     - ``make paths``: worst setup at SS and hold at FF by group in func and shift, extracted
+     - +4.7
+     - 0
+     - +5.0 (FF)
+     - as route 11
+     - as route 11
+     - 6,088
+     - Paths of run route 11 by group
+   * - views 11
+     - database of run route 11 (RTL 5d56949, flow 29e6fb2), views of 2ece621
+     - ``make views`` with ``views-check``: LEF, Liberty at SS, TT and FF, SPEF read-back, all pass
+     - +4.7
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 6,088
+     - Hand-off views of run route 11 and their checks; GDS of runs route 10 and route 11 compared
