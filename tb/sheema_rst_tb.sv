@@ -6,6 +6,7 @@ module sheema_rst_tb;
   localparam real CORE_RESET_MIN_NS = 4.0;
   localparam real RING_RESET_MIN_NS = 40.0;
   localparam real RING_PERIOD_NS = 5.0;
+  localparam real FAST_RING_PERIOD_NS = 0.5;
   localparam real RING_PHASE_NS = 1.3;
   localparam real SHIFT_PERIOD_NS = 10.0;
   localparam real LONG_RESET_NS = 400.0;
@@ -91,6 +92,7 @@ module sheema_rst_tb;
   string test_name = "workload";
   string cases_dir = "tests/cases";
   real clk_period_ns = 0.909;
+  real ring_period_ns = RING_PERIOD_NS;
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
   int seed = 1;
   real watchdog_ns = 1000000.0;
@@ -284,7 +286,7 @@ module sheema_rst_tb;
     real period_ns;
     #(RING_PHASE_NS);
     forever begin
-      period_ns = shift_clocks ? SHIFT_PERIOD_NS : RING_PERIOD_NS;
+      period_ns = shift_clocks ? SHIFT_PERIOD_NS : ring_period_ns;
       #(period_ns / 2.0) ring_clk = 1'b1;
       #(period_ns / 2.0) ring_clk = 1'b0;
     end
@@ -1965,6 +1967,25 @@ module sheema_rst_tb;
     check_core_registers("after scan shift");
   endtask
 
+  // a CONTROL write, then every core register once in shuffled order
+  task automatic shuffled_core_reads(int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      int order[6] = '{0, 1, 2, 3, 4, 5};
+      for (int i = 5; i > 0; i--) begin
+        int j;
+        int swap;
+        j = random_below(i + 1);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      ring_push(ring_request(1'b1, REG_CONTROL, random32()));
+      foreach (order[i]) begin
+        ring_push(ring_request(1'b0, REG_STATUS + order[i], '0));
+      end
+    end
+  endtask
+
   // ring registers, errors, core reset during access, collisions
   task automatic test_ring();
     longint span;
@@ -2136,24 +2157,20 @@ module sheema_rst_tb;
       push_key(32'h80 * key);
     end
     wait_quiet("register values for back-to-back reads");
-    for (int round = 0; round < 12; round++) begin
-      int order[6] = '{0, 1, 2, 3, 4, 5};
-      for (int i = 5; i > 0; i--) begin
-        int j;
-        int swap;
-        j = random_below(i + 1);
-        swap = order[i];
-        order[i] = order[j];
-        order[j] = swap;
-      end
-      ring_push(ring_request(1'b1, REG_CONTROL, random32()));
-      foreach (order[i]) begin
-        ring_push(ring_request(1'b0, REG_STATUS + order[i], '0));
-      end
-    end
+    shuffled_core_reads(12);
     ring_push(ring_request(1'b1, REG_CONTROL, 32'h0));
     wait_ring_quiet("core registers with a busy downstream");
     ring_out_ready_percent = 100;
+
+    // core register handshake with ring_clk faster than clk
+    // At 5 ns the ring samples core_ack long after the reply is written. At 0.5 ns it loads the reply within three
+    // clk edges of the acknowledge, so a reply that is not yet held, or request fields that move under core_request,
+    // come out as a wrong reply.
+    ring_period_ns = FAST_RING_PERIOD_NS;
+    shuffled_core_reads(12);
+    ring_push(ring_request(1'b1, REG_CONTROL, 32'h0));
+    wait_ring_quiet("core registers with a fast ring clock");
+    ring_period_ns = RING_PERIOD_NS;
     check_core_registers("ring end");
   endtask
 
