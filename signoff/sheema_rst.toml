@@ -100,3 +100,29 @@ reason = "the request fields come from the ring node's message buffer, which hol
 scheme = "qualified"
 from = ["ring.core.core_error", "ring.core.core_rdata"]
 reason = "the core registers hold the reply while core_ack is high, and the ring node loads it after the synchronized acknowledge"
+
+[[fault]]
+patch = "tests/faults/r1_sram_write_or.patch"
+fails = "bench:run/test=r1_r2_r3_merge_vectors"
+
+[[fault]]
+patch = "tests/faults/r2_hit_below_base.patch"
+fails = "bench:run/test=r1_r2_r3_merge_vectors"
+
+[[fault]]
+patch = "tests/faults/r3_no_separator_raise.patch"
+fails = "bench:run/test=r1_r2_r3_merge_vectors"
+
+[[fault]]
+patch = "tests/faults/s1_ring_out_overwrite.patch"
+fails = "bench:run/test=ring_collisions"
+
+[[fault]]
+patch = "tests/faults/s2_limit_below_base.patch"
+fails = "bench:run/test=commands_r2"
+
+# The crossings check reads only the netlist, so the patched RTL is synthesized and linked without a layout.
+[[fault]]
+patch = "tests/faults/crossing_single_flop.patch"
+build = "make -B synth && openroad -no_splash -exit tests/faults/link_netlist.tcl"
+fails = "crossings:synchroniser/ring.core.core_request"
