@@ -29,7 +29,8 @@ stating the behaviour is enough.
      - Project models of both macros, in which a write replaces the word, read data is unknown after an
        edge with the enable low, and an unknown control with the enable high corrupts the array. They
        serve all simulations and are the macro models for sign-off.
-     - ``test=r1_r2_r3_merge_vectors`` (split_rewrite.vec), and the four-state reset simulation, which loads the models
+     - ``test=r1_r2_r3_merge_vectors`` (split_rewrite.vec), and the four-state reset simulation, which loads the models,
+       and the planted fault ``r1_sram_write_or``
    * - R2
      - With one range [0x1000, 0x1FFF], a lookup of key 0x0800 descends through child 0 to that entry,
        and with only key <= limit tested it hits with remote granule base - 0x800. The probe also takes
@@ -37,7 +38,8 @@ stating the behaviour is enough.
      - high
      - A hit needs base <= key <= limit, the lower test taken from the borrow of key - base. The probe
        treats an entry above the key as no predecessor.
-     - ``test=r1_r2_r3_merge_vectors`` (below_base.vec) and ``test=commands_r2``
+     - ``test=r1_r2_r3_merge_vectors`` (below_base.vec), ``test=commands_r2`` and the planted
+       fault ``r2_hit_below_base``
    * - R3
      - An L3 split leaves the L2 separator 0x40 over node Y. Deleting base 0x40 makes Y start at 0x50.
        An insert of [0x38, 0x48] is then refused as overlap against the stale separator, and if it were
@@ -49,7 +51,8 @@ stating the behaviour is enough.
        when there is none.
      - ``test=r1_r2_r3_merge_vectors`` (separator_raise.vec), and the reference model, which checks the invariant after each
        command. The run adds two ranges to the left node, because the merge rule would otherwise
-       combine the two L3 nodes of this case and no raise would take place.
+       combine the two L3 nodes of this case and no raise would take place. The planted
+       fault ``r3_no_separator_raise`` removes the raise
    * - R4
      - With 3 and 4 splits and no merges, inserts are refused at 1,066 ascending, 471 to 736 descending
        and about 1,300 random ranges at 15 root keys, and at about 2,200 random ranges at 31. After
@@ -101,14 +104,15 @@ stating the behaviour is enough.
      - high
      - ``ring_in_ready`` and ``ring_out_ready`` added. Ready is low in ring reset, the node holds its
        reply until ``ring_out`` is free, and the master accepts all replies.
-     - ``test=ring_collisions`` (collisions with ``ring_out_ready`` low), and the Murphi message model
+     - ``test=ring_collisions`` (collisions with ``ring_out_ready`` low), the Murphi message model, and
+       the planted fault ``s1_ring_out_overwrite``
    * - S2
      - An insert of [0x100, 0x050] was done. A later insert of [0x100, 0x200] found it as predecessor,
        with a limit below 0x100, and was done too, leaving two entries with one base.
      - high
      - An insert with limit below base is refused as bad range (5). The test comes before the overlap
        test, and nothing is written.
-     - ``test=commands_r2``
+     - ``test=commands_r2``, and the planted fault ``s2_limit_below_base``
    * - S3
      - Whether a delete merges a node with its left or its right sibling decides the shape of the tree,
        and with it whether a later insert returns full or done. The plan left the choice open, so the
@@ -153,7 +157,8 @@ stating the behaviour is enough.
        data zero, holds acknowledge and data until the ring drops its request, and is idle after that.
      - ``test=ring_collisions`` (core reset at the minimum length in each ``clk`` cycle of a core
        access, one reply each), and the Murphi message model, which shows the failing case when the
-       core side is reset
+       core side is reset. The sign-off crossings check holds the two-flop request synchronizer of
+       the core side, and the planted fault ``crossing_single_flop`` cuts it to one flop
    * - C4
      - A read of LOOKUPS has been acknowledged when a ring reset clears the node. If the next request, a
        read of FAULTS, is raised while the synchronized acknowledge of the old access is still high, the
