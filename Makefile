@@ -12,6 +12,7 @@ include flow/backend.mk
 include flow/ci.mk
 include flow/signoff.mk
 include flow/views.mk
+include tests/formal/formal.mk
 
 help:
 	@echo "make bench      testbench runs on the RTL (Verilator)"
@@ -22,5 +23,6 @@ help:
 	@echo "make views      hand-off views (LEF, Liberty, netlist, SPEF, GDS, SDC) in build/views"
 	@echo "make ci         the checks that CI runs"
 	@echo "make model      Murphi models (outside CI)"
+	@echo "make formal     proofs of the core register handshake and mutant survivors (outside CI)"
 
 .PHONY: help
