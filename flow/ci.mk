@@ -5,7 +5,7 @@ CI_ODB := $(PNR_DIR)/6_place.odb
 SIGNOFF_CONFIG := signoff/sheema_rst.toml
 
 # checks of every landing, each judged on its own, with the plain count as the last line
-CI_STEPS := ci-model ci-function ci-placement ci-early ci-floorplan
+CI_STEPS := ci-model ci-function ci-formal ci-placement ci-early ci-floorplan
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -25,6 +25,10 @@ ci-model:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+
+# only the handshake proof, which takes seconds
+ci-formal:
+	$(MAKE) --no-print-directory formal-handshake
 
 # A name that matches nothing only warns in the SDC reader, so the log is searched for it as well.
 ci-placement: $(CI_ODB)
