@@ -34,3 +34,80 @@ separator update at position 12 only (``rtl/root_node.sv``, the clock gate enabl
 The vectors had raised root separator 1 alone. The vector section that raises every root separator
 (commit 6e08979) catches it on a hand-applied copy of the mutant, and the following ``make ci`` run on
 a clean checkout reported only the three survivors above, now numbered 91, 102 and 104.
+
+Early acknowledge of the core registers
+---------------------------------------
+
+The two qualified crossings of the register ring rest on the handshake holding its data: the core
+registers keep ``core_error`` and ``core_rdata`` while ``core_ack`` is high, and the ring node keeps
+``core_write``, ``core_index`` and ``core_wdata`` while ``core_request`` is high. The mutant
+``rtl/core_regs.sv:79: 'core_ack || decoded' stuck at 1`` breaks the first half, and the bench at the
+stated clocks cannot see it.
+
+Assertions on these signals in the testbench were tried first. A hierarchical reference into the
+design fails the ``design`` check, whose item ``bench/inside`` reads::
+
+   fail bench/inside: 2 places where the bench reaches inside the design: tb/sheema_rst_tb.sv:92 dut.ring, ...
+
+The premise is therefore checked in two other ways:
+
+- ``test=ring_collisions`` ends with the back-to-back reads of the core registers (a CONTROL write
+  and the six registers in shuffled order, 12 rounds) at a ``ring_clk`` period of 0.5 ns. The ring
+  then loads a reply within three ``clk`` edges of the acknowledge, so a reply that is not yet
+  written, or request fields that move under ``core_request``, come out at ``ring_out`` as a wrong
+  reply. The handshake makes no assumption on the clock ratio, as in the Murphi message model. The
+  other runs keep ``ring_clk`` at 5 ns, and the bench check still reports 5.0 ns applied.
+- ``make formal-handshake`` proves both halves of the premise as assertions on ``core_regs`` and
+  ``ring_node``, each against free inputs, by k-induction (``tests/formal/handshake_premise.sby``,
+  smtbmc with yices, about one second). It also runs the mutant as a second task, which must fail,
+  and it does at step 3 on ``reply_rdata == held_rdata``. A ring node whose ``ring_in_ready``
+  ignores a busy buffer fails the request-field assertion at step 4. The proof runs in CI.
+
+Both were checked on scratch copies of the worktree with ``signoff run ... --only design,bench``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - copy
+     - result
+   * - RTL as committed
+     - ``PASS design 14 of 14``, ``PASS bench 16 of 16 items passed, 38 s``
+   * - mutant applied by hand
+     - ``FAIL bench 15 of 16``: ``run/test=ring_collisions: BENCH FAIL 70 errors``, first
+       ``ring: for [reply 0 write 1 error 0 hop 0 addr 11 data f7cd593e] expected [reply 1 write 1
+       error 0 hop 0 addr 11 data 00000002], got [reply 1 write 1 error 0 hop 0 addr 11 data 00000000]``
+
+Mutants on the bench with the fast ring phase
+---------------------------------------------
+
+On commit 594d98c, from the worktree root::
+
+   signoff run signoff/sheema_rst.toml -D build=build --only mutants --out build/so_mutants -j 4
+
+::
+
+   PASS  mutants      2 of 2 items passed, 210 s
+         note: all: set aside by rule, without proof, and redrawn: 26. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+         note: survivor 91 (control): rtl/row_allocator.sv:42: 'high_water != (ADDR_W + 1)'(ROWS)' stuck at 1, in the logic of engine.l1_rows.available
+         note: survivor 102 (control): rtl/update_engine.sv:734: 'access.level == LVL_L3' stuck at 1, in the logic of engine.row_l3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - draw
+     - caught
+     - bar
+     - survivors
+   * - all modules
+     - 30 of 30 (100%)
+     - 26
+     - none, 1 set aside by rule
+   * - control logic
+     - 18 of 20 (90%)
+     - 14
+     - ``row_allocator.sv:42`` and ``update_engine.sv:734``
+
+The early-acknowledge mutant drew number 104 in this run and was caught by ``test=ring_collisions``.
+The two survivors are those of the first record, argued there, with their numbers moved.
