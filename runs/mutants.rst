@@ -111,3 +111,47 @@ On commit 594d98c, from the worktree root::
 
 The early-acknowledge mutant drew number 104 in this run and was caught by ``test=ring_collisions``.
 The two survivors are those of the first record, argued there, with their numbers moved.
+
+The two survivors
+-----------------
+
+Neither survivor was killed or proved, and both stay as argued in the first record.
+
+``rtl/row_allocator.sv:42`` (survivor 91) would need the L1 free list, which lives in the L1 SRAM,
+to show that at most 32 L1 rows are in use. A proof on the engine alone, with the SRAM taps as free
+inputs, can empty the free list at will and would fail for no fault of the design. Each L1
+allocation comes with an insert of some 50 cycles or more, so 64 of them take over 3,000 cycles
+from reset, far beyond any bounded run here. No bench test
+can kill the mutant if the argument holds, since no legal sequence runs the L1 allocator dry.
+
+``rtl/update_engine.sv:734`` (survivor 102 here, 100 in the first record) was put to a miter
+(``make formal-row-l3``, ``tests/formal/engine_row_l3.sby``). It holds two copies of the update
+engine, each with its own split fence, with the mutant in one of them. Both copies start from zeros
+and a reset, get the same commands and free SRAM taps, and must give equal outputs in every cycle.
+The free taps make the miter cover every tap value that the real pipeline can give. Its refute task
+puts in a mutant that no longer loads the L3 row on a probe, which ABC PDR refutes at step 83 in
+88 s, so the miter does reach commands that read the L3 row. In a single-copy run of the same
+engine, PDR reached a merge-partner read of L2 at step 74. PDR does not look for the shortest trace,
+but such a read needs a table, the delete's own probe and its L3 step first, so a bounded run must
+go about that deep before the survivor can change anything.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - run on the miter
+     - time
+     - result
+   * - smtbmc with yices, bounded to depth 20
+     - 226 s
+     - pass, but the depth is well short of step 74, so it bounds nothing of the argument
+   * - ABC ``bmc3``, bounded to depth 200
+     - stopped after 3 min
+     - frames 0 to 21 without a difference (135 s), each frame taking longer than the last
+   * - ABC ``pdr``, unbounded (the committed task)
+     - 60 min, limit
+     - no result: neither a proof nor a difference when the limit stopped it at frame 78
+
+A bounded proof deep enough to cover a delete with a merge at L2 and the command after it (well over
+100 cycles) was not reached in the time given to these survivors, so the argument for survivor 102
+remains unproved.
