@@ -63,7 +63,8 @@ The premise is therefore checked in two other ways:
   and it does at step 3 on ``reply_rdata == held_rdata``. A ring node whose ``ring_in_ready``
   ignores a busy buffer fails the request-field assertion at step 4. The proof runs in CI.
 
-Both were checked on scratch copies of the worktree with ``signoff run ... --only design,bench``:
+The bench change was run on two scratch copies of the worktree with
+``signoff run ... --only design,bench``:
 
 .. list-table::
    :header-rows: 1
