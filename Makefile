@@ -12,7 +12,11 @@ include flow/backend.mk
 include flow/ci.mk
 include flow/signoff.mk
 include flow/views.mk
+<<<<<<< HEAD
 include flow/paths.mk
+=======
+include tests/formal/formal.mk
+>>>>>>> h-faults
 
 help:
 	@echo "make bench      testbench runs on the RTL (Verilator)"
@@ -24,5 +28,6 @@ help:
 	@echo "make paths      worst setup and hold slack by path group on the final database"
 	@echo "make ci         the checks that CI runs"
 	@echo "make model      Murphi models (outside CI)"
+	@echo "make formal     proofs of the core register handshake and mutant survivors (outside CI)"
 
 .PHONY: help

@@ -216,3 +216,13 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - 0
      - 6,088
      - Hand-off views of run route 11 and their checks; GDS of runs route 10 and route 11 compared
+   * - faults 1
+     - RTL 5d56949 (frozen), bench 52546ac; the crossing fault synthesizes its own netlist
+     - ``signoff --only faults`` (6 of 6 caught), ``--only mutants`` (30 of 30, 18 of 20)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Planted faults; Mutants of the first passing bench
