@@ -12,11 +12,8 @@ include flow/backend.mk
 include flow/ci.mk
 include flow/signoff.mk
 include flow/views.mk
-<<<<<<< HEAD
 include flow/paths.mk
-=======
 include tests/formal/formal.mk
->>>>>>> h-faults
 
 help:
 	@echo "make bench      testbench runs on the RTL (Verilator)"
