@@ -64,6 +64,7 @@ The project needs these tools on the path:
 | KLayout, with its Python module | the GDS layer check |
 | Python 3.11 and pytest | the reference model, its tests and the bench vectors |
 | Rumur | the Murphi models |
+| SymbiYosys with Yices | the proof of the ring-to-core handshake (in CI) and of a mutant survivor (outside CI) |
 | `signoff` | the sign-off checks, configured in `signoff/` |
 
 The ASAP7 kit is read from the platform of the OpenROAD flow scripts (`$FLOW_HOME/platforms/asap7`),
