@@ -2,6 +2,8 @@ include flow/settings.mk
 
 SIGNOFF_CONFIG := signoff/sheema_rst.toml
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv from this run, after a change that moves the figures
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff/sheema_rst
 SIGNOFF_DIR := $(BUILD)/signoff_checks
 FINAL_ODB := $(PNR_DIR)/10_final.odb
@@ -27,7 +29,7 @@ signoff: $(FINAL_ODB) $(FINAL_GDS)
 # The command exits 0 on SIGNOFF OPEN as well, so only the verdict line tells a signed-off design.
 signoff-run: $(FINAL_ODB) $(FINAL_GDS)
 	@mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/signoff_run.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/signoff_run.log 2>&1; \
 	status=$$?; \
 	tail -1 $(SIGNOFF_DIR)/signoff_run.log; \
 	test $$status -eq 0 && tail -1 $(SIGNOFF_DIR)/signoff_run.log | grep -q '^SIGNOFF PASS'
