@@ -731,7 +731,7 @@ Cycle budgets
 The budgets were planned with the macro clocks 40 ps ahead of the flops that drive the macros (see
 Clock distribution). As the setup check sees them at SS on the signed-off layout, the leads run from
 16 to 100 ps, so the budgets below take the lead of each level (run route 11, ``make paths``,
-``runs/paths_route11.rst``). The macro figures are the typical view with the 10% derate, which the
+Sheema-RST run records, Paths of run route 11 by group). The macro figures are the typical view with the 10% derate, which the
 SDC applies to delays only, so the macros' setup and hold checks are 50 ps. The last column is the
 worst setup slack at SS in ``func`` in run route 11.
 

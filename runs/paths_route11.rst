@@ -354,7 +354,7 @@ separator's ``SI``).
 Against the plan's cycle budgets
 --------------------------------
 
-The plan's "Cycle budgets" (``doc/plan.rst``) before this run, against the measured setup at SS in
+The Cycle budgets section of the Sheema-RST specification before this run, against the measured setup at SS in
 ``func``.
 
 .. list-table::

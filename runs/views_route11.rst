@@ -3,7 +3,7 @@ Hand-off views of run route 11 and their checks
 
 ``make views`` was run on the final database of run route 11 (the signed-off layout; the build holds
 its ``10_final.odb``, DEF, GDS and SPEF), with the layout files held old (``make -o``) so that nothing
-of the layout was rebuilt. It wrote the views of ``doc/integration.rst`` and ran ``make views-check``,
+of the layout was rebuilt. It wrote the views that the chip integration reference lists and ran ``make views-check``,
 which ``make signoff`` now runs as its tenth step. The whole took 7 minutes with ``-j3``.
 
 Findings on the model writer

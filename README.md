@@ -82,4 +82,4 @@ the Murphi models, which stay outside CI.
 
 The specification, the interface specification and the design review are in `doc/`, and the run table
 and the records of the runs are in `runs/`.
-The chip integration reference, with the hand-off views of `make views`, is `doc/integration.rst`.
+The chip integration reference, with the hand-off views of `make views`, is in `doc/` as well.
