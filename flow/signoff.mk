@@ -54,6 +54,11 @@ check-clock: $(FINAL_ODB)
 	      || { echo "check_clock: no verdict in $(SIGNOFF_DIR)/clock/check_clock_$${mode}_$$corner.log"; failed=1; }; \
 	  done; \
 	done; \
+	for corner in SS FF; do \
+	  IN_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) MODE=func CORNER=$$corner REPORT_DIR=$(SIGNOFF_DIR)/clock \
+	    $(OPENROAD) -no_splash -exit flow/clock_breakdown.tcl > $(SIGNOFF_DIR)/clock/clock_breakdown_$$corner.log 2>&1 \
+	    || { echo "clock_breakdown: failed at $$corner, see $(SIGNOFF_DIR)/clock/clock_breakdown_$$corner.log"; failed=1; }; \
+	done; \
 	test $$failed -eq 0
 
 # The drop is judged at the typical corner, as sign-off's ir check does, with the cell power of its power check,

@@ -22,12 +22,54 @@ its extracted SPEF, one corner in each session, and splits its arrival into part
 * gate: the clock gate;
 * leaf: buffers below the tap or the gate that drive registers, and the last wire.
 
-Mean ps per sink, ``func``, ``make`` target none (the script was run by hand on the database of run
-route 11):
+Mean ps per sink in ``func`` on the database of run route 11 (the script has no make target and was
+run by hand). The row ``none`` holds the SRAM clocks that hang on the trunk above every tap.
 
-SS_TABLE
+At SS::
 
-FF_TABLE
+   tap           sinks     count   input   trunk balance     tap  branch    gate    leaf     mean      max
+   clock_tap_0   macro         1   140.1   156.7   115.5    24.1    75.3    60.1     0.0    571.9    571.9
+   clock_tap_0   register   1463   140.1   156.7    94.1    24.8    52.5    21.2    92.0    581.5    614.8
+   clock_tap_1   macro         2   140.1   126.5   154.6    26.8     0.0    59.5     0.0    507.4    507.9
+   clock_tap_1   register   1203   140.1   126.5   154.6    33.0     0.0     0.0   130.3    584.4    598.9
+   clock_tap_2   macro         2   140.1   126.5   155.6    31.5     0.0    60.0     0.0    513.7    514.0
+   clock_tap_2   register   1215   140.1   126.5   155.6    39.6     0.0     0.0   126.0    587.9    599.9
+   clock_tap_3   macro         2   140.1   126.5   184.3    25.0     0.0    58.1     0.0    534.0    534.1
+   clock_tap_3   register    457   140.1   126.5   184.3    28.1     0.0     0.0   101.7    580.7    588.6
+   clock_tap_4   macro         2   140.1   126.5   187.4    24.9     0.0    58.2     0.0    537.1    537.1
+   clock_tap_4   register     85   140.1   126.5   187.4    27.6     0.0     0.0    83.8    565.5    569.4
+   clock_tap_5   macro         2   140.1   119.0   193.0    24.7     0.0    58.0     0.0    534.8    534.8
+   clock_tap_5   register    295   140.1   119.0   193.0    27.1     0.0     0.0    97.7    576.9    581.3
+   clock_tap_6   macro         2   140.1   119.0   163.1    23.5    50.3    59.8     0.0    555.8    559.9
+   clock_tap_6   register   1409   140.1   119.0   149.3    23.3    59.8    23.2    76.2    590.8    601.7
+   clock_tap_7   register     28   140.1   119.0   240.7    28.1     0.0     0.0    57.4    585.4    588.9
+   clock_tap_8   macro         2   140.1   134.4   173.4    22.4     0.0    56.5     0.0    526.9    526.9
+   clock_tap_9   macro         1   140.1   138.4   178.5    23.0     0.0    56.0     0.0    536.0    536.0
+   none          macro         3   140.1   125.5   220.3     0.0     0.0    61.3     0.0    547.1    559.6
+
+
+At FF::
+
+   tap           sinks     count   input   trunk balance     tap  branch    gate    leaf     mean      max
+   clock_tap_0   macro         1   103.6   108.9    70.0    14.7    46.8    31.1     0.0    375.1    375.1
+   clock_tap_0   register   1463   103.6   108.9    56.5    15.5    32.2    11.9    57.1    385.7    411.0
+   clock_tap_1   macro         2   103.6    79.8    93.6    16.2     0.0    30.4     0.0    323.6    324.1
+   clock_tap_1   register   1203   103.6    79.8    93.6    22.2     0.0     0.0    80.6    379.8    395.1
+   clock_tap_2   macro         2   103.6    79.8    95.7    19.0     0.0    30.5     0.0    328.7    329.1
+   clock_tap_2   register   1215   103.6    79.8    95.7    26.9     0.0     0.0    77.4    383.4    393.7
+   clock_tap_3   macro         2   103.6    79.8   112.1    15.0     0.0    29.8     0.0    340.3    340.4
+   clock_tap_3   register    457   103.6    79.8   112.1    18.0     0.0     0.0    64.6    378.1    384.7
+   clock_tap_4   macro         2   103.6    79.8   115.1    15.1     0.0    30.0     0.0    343.6    343.6
+   clock_tap_4   register     85   103.6    79.8   115.1    17.7     0.0     0.0    53.6    369.8    372.9
+   clock_tap_5   macro         2   103.6    73.5   117.9    14.9     0.0    29.8     0.0    339.7    339.8
+   clock_tap_5   register    295   103.6    73.5   117.9    17.2     0.0     0.0    63.0    375.3    378.8
+   clock_tap_6   macro         2   103.6    73.5    99.7    14.3    31.0    31.0     0.0    353.2    354.0
+   clock_tap_6   register   1409   103.6    73.5    91.1    14.1    36.2    13.0    46.4    377.9    386.9
+   clock_tap_7   register     28   103.6    73.5   147.9    17.5     0.0     0.0    37.2    379.7    382.7
+   clock_tap_8   macro         2   103.6    88.1   106.7    13.6     0.0    29.1     0.0    341.2    341.2
+   clock_tap_9   macro         1   103.6    92.0   109.6    13.7     0.0    28.7     0.0    347.7    347.7
+   none          macro         3   103.6    79.6   135.4     0.0     0.0    32.0     0.0    350.7    355.7
+
 
 What each part is for:
 
