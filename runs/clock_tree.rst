@@ -83,7 +83,34 @@ What each part is for:
   more than 12 ps early.
 * Below the tap, about 130 ps for 1,200 registers in four levels, plus the gate on gated registers.
 
-TRIALS
+Trials at the tree stage
+------------------------
+
+Each trial ran ``flow/cts.tcl`` with one change on the placement of run route 11, four threads, and
+was judged by the latest register arrival at SS as the tree builder's estimate gives it, and by
+setup at SS and hold at FF after the stage's own repair (placement parasitics, both modes' scenes of
+``func`` only). The last two rows are the changed flow on its own placement (with the power grid of the
+IR record), carried on through global routing.
+
+==============================================  ===========  ==========  ==========  ====================
+tree                                            latest (ps)  setup (ps)  hold (ps)   at global route
+==============================================  ===========  ==========  ==========  ====================
+route 11 flow, clock wires estimated as M5      613.0        +1.4        +1.9        -0.2 ps TNS
+wires estimated as M6 lengthwise, M5 across     555.0        +5.0        +3.0        not run
+the same, tree builder's latency balancing off  571.7        +2.9        -31.9       not run
+the same, sink clusters of 30 within 80 um      567.1        +4.2        +2.3        not run
+M6 and M5 estimate, new grid (run route 12)     553.4        +13.4       +4.0        -40.3 ps, 1,358 hold
+M5 estimate, new grid (run route 13)            616.7        +7.8        +2.5        -6.5 ps, 198 hold
+==============================================  ===========  ==========  ==========  ====================
+
+The M6 and M5 estimate takes about 58 ps out of every path at SS. With the latency balancing of the
+tree builder off, the flow's own tap balance added the same delay back as buffers ahead of the taps, and
+hold after repair was much worse, so that was not kept. Larger sink clusters gave a worse tree.
+
+At global routing the estimate of run route 12's tree proved too low: the global routes made its
+clocks later and less even than the tree builder had assumed, 1,495 registers missed hold by up to
+31.9 ps before repair, and setup after repair stood at -40.3 ps against -6.5 ps for the M5 estimate on
+the same placement. After detailed routing the repair stage recovered setup by Vt swaps alone.
 
 Not run or checked
 ------------------
