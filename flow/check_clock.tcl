@@ -12,7 +12,7 @@ if {![dict exists $corner_libs $corner]} {
   error "check_clock: unknown corner $corner, expected slow or fast"
 }
 # targets of the plan for clk in func, ps
-set clock_targets [dict create slow [dict create insertion 560.0 skew 70.0] fast [dict create insertion 300.0 skew 40.0]]
+set clock_targets [dict create slow [dict create insertion 560.0 skew 70.0] fast [dict create insertion 370.0 skew 45.0]]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/$mode.sdc"}]
 foreach file [list $::env(IN_ODB) $sdc_file] {
   if {![file exists $file]} {

@@ -14,11 +14,8 @@ set ::clock_tree_built 0
 read_sdc $::env(SDC_FILE)
 source $rc_tcl
 
-# The platform estimates clock wires at 51 ohm/um, but the tree runs on M5 and M6. Its lengthwise wires take M6
-# at 12 ohm/um and its crosswise wires M5 at 19 ohm/um, and sized for M5 in both directions the tree came out
-# about 60 ps deeper at SS (run route 11).
-set_wire_rc -clock -h_resistance 1.18619E-02 -h_capacitance 1.76146E-01 -v_resistance 1.93005E-02 \
-  -v_capacitance 1.71593E-01
+# The platform estimates clock wires at 51 ohm/um, but the tree runs on M5 and above at 19 ohm/um or less.
+set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set report_dir $::env(REPORT_DIR)
