@@ -864,6 +864,38 @@ each such register on the ungated tree that lies more than 20 ps from the mean i
 The clock nets are routed on M5 to M7, the layers for which the tree is estimated. On M4 the trunk wire
 to the west tap took 88 ps at FF instead of the 25 ps estimated (run route 3).
 
+Insertion delay and skew
+------------------------
+
+The insertion delay of ``clk`` falls into parts, which the own clock check writes for every sink
+(Sheema-RST run records, Clock tree: where the insertion delay goes). At SS in run route 11, with mean
+figures over each tap's registers:
+
+==================================================  ===========  =========================================
+part                                                SS (ps)      why it is there
+==================================================  ===========  =========================================
+pin to the root at the middle of the taps           140          280 um of wire from the west end
+root to the channel taps                            119 to 157   up to 275 um, the west tap the farthest
+balancing buffers ahead of the taps                 94 to 241    every branch held to the deepest
+tap, branches, clock gate and leaves                126 to 190   about 1,200 registers a tap, four levels
+==================================================  ===========  =========================================
+
+The deepest branch is that of the west tap: its trunk is the longest and its root separators sit behind
+clock gates, which add about 60 ps. No other branch needs to come later than this one, so it needs no
+balancing of its own. The target for the latest register is therefore the sum of the parts on that
+branch without balancing: 140 + 160 + 25 (tap) + 55 (branch to the gate) + 60 (gate) + 95 (leaves),
+about 535 ps, with 25 ps for the spread of the leaves, so 560 ps at SS. The spread between the earliest
+and the latest register is held to 70 ps, the 60 ps of the clock gate between the gated and ungated
+registers of one tap and 10 ps. At FF the same parts give 102 + 122 + 15 + 30 + 31 + 60, about 360 ps,
+so 370 ps, and a spread of 45 ps. The own clock check holds ``clk`` in ``func`` to these targets at both
+corners.
+
+The tree does not meet them yet. In run route 11 the latest register came 614.8 ps after the pin at SS
+(65.6 ps of spread), because the tree builder and the flow's tap balance both put delay buffers on the
+deepest branch as well: 94 ps at SS on the west tap. Estimated with M6 for its lengthwise wires and M5
+across, the tree came out 58 ps earlier at the tree stage, but once routed it reached 627.5 ps with
+108.1 ps of spread (run route 12), so the flow keeps the M5 estimate.
+
 Power grid
 ==========
 

@@ -112,7 +112,63 @@ clocks later and less even than the tree builder had assumed, 1,495 registers mi
 31.9 ps before repair, and setup after repair stood at -40.3 ps against -6.5 ps for the M5 estimate on
 the same placement. After detailed routing the repair stage recovered setup by Vt swaps alone.
 
+Routed tree of run route 12
+---------------------------
+
+Run route 12 built the tree with the M6 and M5 estimate on the new grid and routed it. Its routed
+database, with the extraction that the repair stage starts from (``9_route.odb`` and ``9_eco_in.spef``;
+the repair stage does not touch the clock tree), gave at SS:
+
+At SS::
+
+   tap           sinks     count   input   trunk balance     tap  branch    gate    leaf     mean      max
+   clock_tap_0   macro         1   138.8   168.2   121.7    24.2    76.3    60.2     0.0    589.3    589.3
+   clock_tap_0   register   1466   138.8   168.2   102.2    25.0    48.3    21.5    92.1    596.0    627.5
+   clock_tap_1   macro         2   138.8   125.4   129.2    26.8     0.0    59.6     0.0    479.8    480.4
+   clock_tap_1   register   1195   138.8   125.4   129.2    33.3     0.0     0.0   131.0    557.6    576.0
+   clock_tap_2   macro         2   138.8   125.4   130.4    29.9     0.0    58.9     0.0    483.5    483.7
+   clock_tap_2   register   1216   138.8   125.4   130.4    34.4     0.0     0.0   122.3    551.3    564.4
+   clock_tap_3   macro         2   138.8   125.4   162.6    25.5     0.0    58.3     0.0    510.6    510.6
+   clock_tap_3   register    461   138.8   125.4   162.6    28.9     0.0     0.0   103.6    559.2    568.5
+   clock_tap_4   macro         2   138.8   125.4   165.5    25.1     0.0    58.3     0.0    513.1    513.2
+   clock_tap_4   register     88   138.8   125.4   165.5    28.0     0.0     0.0    83.2    540.9    544.5
+   clock_tap_5   macro         2   138.8   114.0   144.1    27.4     0.0    58.0     0.0    482.3    482.6
+   clock_tap_5   register    290   138.8   114.0   144.1    29.9     0.0     0.0    98.2    525.0    531.8
+   clock_tap_6   macro         2   138.8   114.0    89.5    27.9    78.1    61.3     0.0    509.7    509.7
+   clock_tap_6   register   1414   138.8   114.0    97.4    28.0    60.2    23.3    76.7    538.5    552.8
+   clock_tap_7   register     25   138.8   114.0   192.0    26.0     0.0     0.0    56.9    527.7    529.6
+   clock_tap_8   macro         2   138.8   125.4   150.9    22.4     0.0    56.6     0.0    494.1    494.2
+   clock_tap_9   macro         2   138.8   127.5   152.0    22.3     0.0    59.8     0.0    500.5    503.9
+   none          macro         2   138.8   114.0   191.9     0.0     0.0    58.0     0.0    502.6    503.0
+
+The own clock check on the same database::
+
+   check_clock: FAIL at slow in func, clk insertion 627.5 ps over the target of 560.0 ps; clk skew 108.1 ps over the target of 70.0 ps
+   check_clock: FAIL at fast in func, clk insertion 424.7 ps over the target of 370.0 ps; clk skew 88.0 ps over the target of 45.0 ps
+
+(the FF target then read 300 ps and was set to 370 ps from the derivation in the specification
+afterwards; the FF figures are the same). Routed, the west tap's trunk took 168 ps instead of 157 and
+its balancing 102 ps, while the other taps came 40 to 60 ps earlier than in run route 11, so the
+latest register moved later and the spread grew to 108.1 ps. The estimate that had taken 58 ps out at
+the tree stage did not hold once the tree was routed, and the flow went back to the M5 estimate.
+
+Targets
+-------
+
+The specification now sets the targets for ``clk`` in ``func`` (Clock distribution, Insertion delay
+and skew): the latest register at most 560 ps after the pin at SS and 370 ps at FF, the spread at most
+70 ps and 45 ps. They are the parts of the deepest branch without any balancing of its own. The own
+clock check holds the tree to them, and neither run route 11 (614.8 ps at SS) nor run route 12 meets
+them.
+
+What would take the balancing off the deepest branch: the flow's tap balance compares the mean
+arrival of each tap, and the west tap's mean is pulled early by its 470 ungated registers, so it gets
+two delay buffers although its gated registers are the latest of the block; and the tree builder adds
+its own delay buffers above the taps. Neither was changed in this session.
+
 Not run or checked
 ------------------
 
-CLOSING
+No tree change was carried through to a signed-off layout in this session. Runs route 13 and route 14
+(the M5 estimate on the new grid) were stopped in detailed routing. The breakdown of run route 12 was
+taken before its repair stage, whose final database was not reached. Shift mode was not broken down.
