@@ -14,15 +14,20 @@ south edge.
 
 ## Status
 
-The design is signed off. `make signoff` in a fresh clone with an empty build folder (run route 11)
-built the frozen RTL through synthesis, scan, placement, clock tree, routing and the repair stage to
-the GDS on the seven-metal stack, and the `signoff` command gave SIGNOFF PASS with 28 checks passed and
-nothing pending. The project's own checks passed as well: clock skew and insertion delay, worst-tile
-IR drop at TT and SS, the four-state reset simulation, scan shift through all nine chains, the SLVT
-share, the GDS layers and the floorplan. The margins are small: setup is met by 4.7 ps at SS and hold
-by 5.0 ps at FF, and the own IR check at SS reads 3.00% on VSS with the TT workload power. The records
-are in `runs/` (route 9 to route 11 and the sign-off of run route 10), and `runs/signoff.csv` holds
-the sign-off figures.
+The last signed-off layout is that of run route 11 (flow of commit 29e6fb2): `make signoff` in a fresh
+clone gave SIGNOFF PASS with 28 checks passed, and the project's own checks passed. Its margins are
+small (setup +4.7 ps at SS, hold +5.0 ps at FF), and the present flow has not yet been carried through
+sign-off, so the design as it stands on this branch is not signed off.
+
+The flow has since changed for margin. The power grid adds M6 straps at the feed rows and a second M7
+strap set, which took the own IR drop at SS, now computed on the workload's SS power, from 18.32 mV
+(2.91%) to 12.98 mV (2.06%) on the route 11 layout, against a target of 17.0 mV (2.7%). The repair stage
+targets 10 ps of setup and 8 ps of hold, and the shift mode's constraints now clock the 2,147 scan flops
+behind clock gates, which the timer had left out. The specification sets targets for the clock tree
+(560 ps insertion and 70 ps spread at SS); no tree has met them, and the miss stands in
+`signoff/pending`. The first run of the changed flow (route 12) routed without violations but had not
+finished its repair stage. The records are in `runs/`: the IR trials, the clock tree breakdown, the
+paths by group, the hand-off views and their checks, the planted faults and the mutants.
 
 The RTL is frozen at commit 5d56949. The outline at freeze is a die of 559.872 x 114.480 um
 (64,094 um2) around a core of 555.552 x 110.160 um, at 52.0% starting utilization, 5:1, long axis
@@ -41,10 +46,12 @@ east-west.
 | slew at every corner (Liberty limit) | 320 ps | 287.1 ps at SS, 282.6 ps at FF | `make signoff`, route 11 |
 | modes, full scan, clock gating | func and shift | 9 chains (8 on `clk`, 1 on `ring_clk`), 6,291 flops, each shifted through by the own check; 65 clock gates, among them one for each of the 31 root separators and one for each SRAM | `make signoff`, route 11 |
 | SLVT share | at most 35% | 8.8% (3,490 of 39,757 cells) | `make signoff`, route 11 |
-| outline and utilization | 5:1, 52% | die 559.872 x 114.480 um, core 555.552 x 110.160 um, 52.0% at the floorplan | frozen RTL, 5d56949 |
+| outline and utilization | 5:1, 52%; die area goal 64,100 um2 | die 559.872 x 114.480 um (64,094 um2), core 555.552 x 110.160 um, 52.0% at the floorplan; the outline is a fixed figure of the flow's settings | frozen RTL, 5d56949; settings of commit 48c2941 |
 | pin edges, macro order and orientation | as planned | 561 checks pass | `make signoff`, route 11 |
 | layers M1 to M7 only | no M8, M9, V7, V8 | no shape above M7 in the GDS; router violations 0 | `make signoff`, route 11 |
-| static IR drop per rail | 3% | `signoff` at TT: 2.38% VDD, 2.40% VSS; own check on VSS: 2.43% at TT, 3.00% (18.87 mV against 18.9 mV) at SS with the TT workload power (estimates) | `make signoff`, route 11 |
+| static IR drop per rail | 3% | `signoff` at TT: 2.38% VDD, 2.40% VSS; own check on VSS: 2.43% at TT and 2.91% (18.32 mV) at SS on SS power (estimates) | `make signoff`, route 11; SS power of commit 650cf05 |
+| own IR target at SS | 2.7% (17.0 mV) | 12.98 mV (2.06%) with the present grid on the route 11 placement and power; not yet on a routed layout of the present flow | grid trials, commit bbf1453 |
+| clock tree targets | 560 ps insertion, 70 ps spread at SS | 614.8 ps and 65.6 ps (route 11), 627.5 ps and 108.1 ps (route 12); missed, pending | own check-clock, commit 1e203e5 |
 | DRC and LVS | no class beyond a stock block's | DRC passes, LVS passes | `make signoff`, route 11 |
 | placed cells | about 50,000 planned | 35,792 standard cells placed, 39,757 after the tree and repair; the specification corrects the planned size to this | route 11 |
 
