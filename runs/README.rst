@@ -246,3 +246,13 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - not routed
      - not measured
      - Clock tree: where the insertion delay goes
+   * - route 12
+     - RTL 5d56949 (frozen), clean clone of bbf1453, moved to 68786e1 before the repair stage
+     - detailed routing (0 violations); repair stage stopped in its reroute at landing
+     - -43.8 (routed, before repair)
+     - -145.4 (routed, before repair)
+     - -15.8 (FF, routed, before repair)
+     - 0
+     - 0 before repair
+     - not measured
+     - Route 12: the closure flow from a clean clone

@@ -25,7 +25,7 @@ clock tree                    02:34       latest register 553.4 ps at SS (estima
 global route                  02:47       no overflow; before repair setup -62.3 ps, hold -31.9 ps on 1,495
                                           endpoints; after repair setup -40.3 ps, 1,358 hold buffers
 detailed route                04:17       0 violations after 90 minutes (39 in run route 11)
-repair stage                  RS_END      RS_RESULT
+repair stage                  not ended   rerouting, 88 router violations after 11 iterations at landing
 ============================  ==========  ==================================================================
 
 The repair stage read, before any change::
@@ -38,4 +38,20 @@ Vt swaps on 30 cells took setup to +10.1 ps in that session, and 269 hold buffer
 at FF in both modes. The reroute that followed started from 32,291 router violations, as in runs
 route 6 to route 8 and unlike routes 9 to 11, whose repair stage rerouted only the changed nets.
 
-RESULTS
+The reroute was still running when the session's work had to land, and the run was stopped there, so
+run route 12 has no final database, GDS or sign-off. Its routed tree was measured before the repair
+stage (Sheema-RST run records, Clock tree: where the insertion delay goes): 627.5 ps of insertion and
+108.1 ps of spread at SS, later and wider than run route 11's, and the flow went back to the clock
+estimate of run route 11.
+
+What failed or went unchecked
+-----------------------------
+
+* The repair stage's reroute started from the whole design again (32,291 violations) instead of the
+  changed nets, and ran past 90 minutes. Why the reroute is sometimes whole and sometimes incremental
+  is still not known.
+* Detailed routing took more than twice as long as in run route 11. The M6 straps at the feed rows
+  leave gaps of six tracks between straps over the macros, which is the likely cause, but the router's
+  violations were not examined.
+* The figures after the repair stage (setup at SS, hold at FF in both modes, slew, IR drop on the
+  routed grid, DRC and LVS) were not reached.
