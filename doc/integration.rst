@@ -2,15 +2,15 @@
 Sheema-RST chip integration reference
 =======================================
 
-This manual is for the engineer who places ``sheema_rst`` on the chip. It lists the hand-off views and
-how they are made and checked, the outline and what may be routed over the block, the pins, clocks,
-port budgets, resets, scan, power, the two instances on one die, and what was not run or checked.
-The ports and their behaviour are specified in the Sheema-RST interface specification
-and the design in the Sheema-RST specification. This manual repeats what integration needs.
+``sheema_rst`` is the range translator of one 400G port, a strip of 559.872 x 114.480 um on the
+seven-metal stack that a chip places twice. This manual gives what a chip needs to place, clock, power,
+reset and test it. The ports and their behaviour are specified in the Sheema-RST interface
+specification and the design in the Sheema-RST specification.
 
-Figures that the closure run now going on may change (insertion delays, feed point currents, IR
-drop) are those of run route 11, the signed-off layout, and say so where they stand. They come from
-the reports named beside them and are to be read again from the same reports of the final run.
+The figures are those of run route 11, the last signed-off layout, and name the report that gives them.
+The flow has changed since (power grid, repair margins, shift constraints), and no layout of the
+changed flow has been signed off yet, so the figures are to be read again from the same reports once
+one is.
 
 Views
 =====
@@ -404,202 +404,38 @@ power of 85.4 mW with the assumed macro power, 122.0 mA per supply), summed by `
 from the solver's current files (``build/signoff/sheema_rst/ir/VDD.current.csv`` and
 ``VSS.current.csv``).
 
-**Pending: the current of each feed point at SS.** No report gives it yet: the SS solve of ``make
-signoff`` (``check-ir`` at SS, ``flow/check_ir.tcl``) writes voltages only. It will be given by a
-current file of that solve (``analyze_power_grid -enable_em -em_outfile``) passed through
-``flow/feed_currents.py``. Until then the TT currents below stand; the SS check draws the same
-workload power from 0.63 V, which would raise each current by about 0.70 / 0.63, 11%.
+The SS currents are those of the own IR check at SS on the same layout (0.63 V, the cell power of the
+same workload window from the SS libraries and the macros at their typical view plus the assumed
+power, 131.5 mA per supply), from its feed point report (``build/signoff_checks/ir/ir_SS_feed_currents.txt``).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 16 14 18 10 16 14 18
+==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+VDD x (um)  y (um)      TT (mA)     SS (mA)     VSS x (um)  y (um)      TT (mA)     SS (mA)
+==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+27.536      29.700      3.80        4.02        52.496      29.700      7.53        8.04
+27.536      84.780      4.47        4.71        52.496      84.780      7.16        7.69
+77.456      29.700      7.26        7.82        102.416     29.700      8.55        9.17
+77.456      84.780      7.41        8.03        102.416     84.780      7.79        8.39
+127.376     29.700      8.75        9.43        152.336     29.700      8.67        9.28
+127.376     84.780      9.28        10.01       152.336     84.780      7.77        8.36
+177.296     29.700      7.55        8.09        202.256     29.700      7.75        8.35
+177.296     84.780      7.87        8.45        202.256     84.780      6.85        7.40
+227.216     29.700      6.19        6.74        252.176     29.700      6.43        7.03
+227.216     84.780      6.38        6.96        252.176     84.780      5.75        6.28
+277.136     29.700      5.05        5.38        302.096     29.700      5.18        5.44
+277.136     84.780      5.27        5.62        302.096     84.780      4.67        4.90
+327.056     29.700      4.40        4.69        352.016     29.700      5.01        5.33
+327.056     84.780      4.83        5.11        352.016     84.780      4.56        4.84
+376.976     29.700      4.74        5.02        401.936     29.700      4.44        4.77
+376.976     84.780      4.97        5.28        401.936     84.780      4.10        4.40
+426.896     29.700      3.92        4.28        451.856     29.700      4.04        4.43
+426.896     84.780      4.13        4.50        451.856     84.780      3.65        4.01
+476.816     29.700      3.71        4.10        501.776     29.700      3.64        4.03
+476.816     84.780      3.91        4.31        501.776     84.780      3.29        3.64
+526.736     29.700      3.95        4.38        551.696     29.700      2.72        3.02
+526.736     84.780      4.14        4.58        551.696     84.780      2.45        2.72
+==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
-   * - supply
-     - x (um)
-     - y (um)
-     - TT, route 11 (mA)
-     - supply
-     - x (um)
-     - y (um)
-     - TT, route 11 (mA)
-   * - VDD
-     - 27.536
-     - 29.700
-     - 3.80
-     - VSS
-     - 52.496
-     - 29.700
-     - 7.53
-   * - VDD
-     - 27.536
-     - 84.780
-     - 4.47
-     - VSS
-     - 52.496
-     - 84.780
-     - 7.16
-   * - VDD
-     - 77.456
-     - 29.700
-     - 7.26
-     - VSS
-     - 102.416
-     - 29.700
-     - 8.55
-   * - VDD
-     - 77.456
-     - 84.780
-     - 7.41
-     - VSS
-     - 102.416
-     - 84.780
-     - 7.79
-   * - VDD
-     - 127.376
-     - 29.700
-     - 8.75
-     - VSS
-     - 152.336
-     - 29.700
-     - 8.67
-   * - VDD
-     - 127.376
-     - 84.780
-     - 9.28
-     - VSS
-     - 152.336
-     - 84.780
-     - 7.77
-   * - VDD
-     - 177.296
-     - 29.700
-     - 7.55
-     - VSS
-     - 202.256
-     - 29.700
-     - 7.75
-   * - VDD
-     - 177.296
-     - 84.780
-     - 7.87
-     - VSS
-     - 202.256
-     - 84.780
-     - 6.85
-   * - VDD
-     - 227.216
-     - 29.700
-     - 6.19
-     - VSS
-     - 252.176
-     - 29.700
-     - 6.43
-   * - VDD
-     - 227.216
-     - 84.780
-     - 6.38
-     - VSS
-     - 252.176
-     - 84.780
-     - 5.75
-   * - VDD
-     - 277.136
-     - 29.700
-     - 5.05
-     - VSS
-     - 302.096
-     - 29.700
-     - 5.18
-   * - VDD
-     - 277.136
-     - 84.780
-     - 5.27
-     - VSS
-     - 302.096
-     - 84.780
-     - 4.67
-   * - VDD
-     - 327.056
-     - 29.700
-     - 4.40
-     - VSS
-     - 352.016
-     - 29.700
-     - 5.01
-   * - VDD
-     - 327.056
-     - 84.780
-     - 4.83
-     - VSS
-     - 352.016
-     - 84.780
-     - 4.56
-   * - VDD
-     - 376.976
-     - 29.700
-     - 4.74
-     - VSS
-     - 401.936
-     - 29.700
-     - 4.44
-   * - VDD
-     - 376.976
-     - 84.780
-     - 4.97
-     - VSS
-     - 401.936
-     - 84.780
-     - 4.10
-   * - VDD
-     - 426.896
-     - 29.700
-     - 3.92
-     - VSS
-     - 451.856
-     - 29.700
-     - 4.04
-   * - VDD
-     - 426.896
-     - 84.780
-     - 4.13
-     - VSS
-     - 451.856
-     - 84.780
-     - 3.65
-   * - VDD
-     - 476.816
-     - 29.700
-     - 3.71
-     - VSS
-     - 501.776
-     - 29.700
-     - 3.64
-   * - VDD
-     - 476.816
-     - 84.780
-     - 3.91
-     - VSS
-     - 501.776
-     - 84.780
-     - 3.29
-   * - VDD
-     - 526.736
-     - 29.700
-     - 3.95
-     - VSS
-     - 551.696
-     - 29.700
-     - 2.72
-   * - VDD
-     - 526.736
-     - 84.780
-     - 4.14
-     - VSS
-     - 551.696
-     - 84.780
-     - 2.45
-
-The points carry 2.5 to 9.3 mA; those over the L1, L2 and L3 macros at the west end carry the most.
+The points carry 2.5 to 9.3 mA at TT and 2.7 to 10.0 mA at SS; those over the L1, L2 and L3 macros at the west end carry the most.
 
 IR drop and the chip's share
 ----------------------------
@@ -624,17 +460,18 @@ bumps to the feed points, share the 3%.
      - VSS 16.99 mV (2.43%)
      - 0.57% (4.0 mV)
      - ``build/signoff_checks/ir/ir_TT.txt``
-   * - own check at SS (0.63 V, 18.9 mV)
-     - VSS 18.87 mV (3.00%)
-     - **none** (0.03 mV)
+   * - own check at SS (0.63 V, 18.9 mV), SS power
+     - VSS 18.32 mV (2.91%)
+     - 0.09% (0.58 mV)
      - ``build/signoff_checks/ir/ir_SS.txt``
 
-At SS the block takes the whole 3% itself, in the tile from 52 to 102 um that holds the L1 macro, so
-the chip's grid has nothing left for its drop to the feed points there. The SS figure is an estimate
-that overstates the current (the TT workload power drawn from 0.63 V, the SRAMs at their typical view
-plus the assumed power), but it is the figure that the product's 3% is judged on at SS. The chip must
-either hold its own drop to the feed points of the west end near zero (bumps directly on or next to
-them) or agree a new split of the budget; this is an open point for the chip.
+At SS the block takes nearly the whole 3% itself, in the tile from 52 to 102 um that holds the L1
+macro, so the chip's grid has 0.58 mV left for its drop to the feed points there. The figure is an
+estimate (the SRAMs at their typical view plus the assumed power), but it is the figure that the
+product's 3% is judged on at SS. The power grid of the present flow adds M6 straps at the feed rows and
+a second M7 strap set, which took the same layout and power to 12.98 mV (2.06%) in a trial, leaving
+5.9 mV to the chip; that grid has not yet been signed off on a routed layout. Until it is, the chip must
+hold its own drop to the west feed points near zero or agree another split of the budget.
 
 Assumed macro power
 -------------------
@@ -678,10 +515,9 @@ What was not run or checked
 * The mode ``shift`` has no timing model; the block was signed off in ``shift`` with its own flat
   timing only. Scan capture, test coverage of the chains and the SRAMs' behaviour in test were not
   analysed.
-* The feed point currents at SS (pending above) and the IR drop of the chip's grid; electromigration
+* The IR drop of the chip's grid; electromigration
   of the chip's connections to the feed points.
 * The SRAMs: timing and power rest on their typical-only view (with a 10% derate) and the assumed
   power, and the GDS has no layout for them, so DRC and LVS of a chip cannot see inside them.
-* The GDS of the closure run: the figures above are of run route 11; the views and their checks are
-  to be run again on the closure run's final database, and the figures that say run route 11 read
-  again from its reports.
+* A layout of the present flow: the figures above are of run route 11, and the views and their checks
+  are to be run again on the next signed-off database.
