@@ -14,7 +14,10 @@ SS power on the route 11 layout
 The same check computed at TT gave 17.23 mW of standard-cell power against the 17.32 mW of sign-off's own
 table (0.5% apart) and the same drops to within 0.04 mV, so the activity is carried over correctly. At SS
 the cells draw 14.64 mW and the macros 68.22 mW, and the drop falls from 18.87 to 18.32 mV (2.91%). That
-is still over the 17.0 mV target.
+is still over the 17.0 mV target, and the check fails there as it should::
+
+   check_ir: FAIL at SS, VSS drops 18.32 mV (2.91%) in tile 52-102 um, limit 17.0 mV
+
 
 Cause
 -----
