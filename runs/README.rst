@@ -227,7 +227,7 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - -
      - Planted faults; Mutants of the first passing bench
    * - route 13
-     - RTL 5d56949 (frozen), clean clone, flow of route 12 with the clock tree estimated as M5 (cfa32de)
+     - RTL 5d56949 (frozen), clean clone of a trial branch whose build inputs equal those of 1e203e5 (flow of route 12 with the clock tree estimated as M5)
      - detailed routing, stopped at 37 router violations after 2 h 13 min
      - -6.5 (global route)
      - -20.1 (global route)
@@ -237,7 +237,7 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - not measured
      - Clock tree: where the insertion delay goes
    * - route 14
-     - RTL 5d56949 (frozen), clean clone, flow of route 13 without the second M7 strap set (b15edb0)
+     - RTL 5d56949 (frozen), clean clone of a trial branch: flow of route 13 without the second M7 strap set (not on main)
      - detailed routing, stopped at 141 router violations after 51 min
      - -11.9 (global route)
      - -22.7 (global route)
