@@ -161,6 +161,13 @@ and skew): the latest register at most 560 ps after the pin at SS and 370 ps at 
 clock check holds the tree to them, and neither run route 11 (614.8 ps at SS) nor run route 12 meets
 them.
 
+On the placement of run route 13 (the present flow), the tree as built gives 616.1 ps and 46.8 ps of
+spread at SS and 406.5 ps at FF in the own check with placement parasitics. Two more trials there judged
+each tap by its latest register instead of its mean, once with the tree builder's latency balancing and
+once without it. The latest register of a tap includes its SRAM clocks counted 40 ps late, which set the
+target for all taps higher: before repair the taps ended at 591 to 697 ps and at 542 to 640 ps, both
+worse, and the trials were stopped.
+
 What would take the balancing off the deepest branch: the flow's tap balance compares the mean
 arrival of each tap, and the west tap's mean is pulled early by its 470 ungated registers, so it gets
 two delay buffers although its gated registers are the latest of the block; and the tree builder adds
