@@ -77,6 +77,11 @@ leaf bank, which moved 4.7 mA from the tile at 202 um to the tile at 302 um.
 - Both: 12.98 mV (2.06%) on VSS. The M6 share of the straps rises from 17.8% to 20.6% of the tracks,
   within the plan's 30%, and the free M6 tracks over each macro fall from 1,079 to 1,031.
 
+A further trial put the eight added M6 straps next to the regular straps of their net around each feed
+row instead of in the gaps, which would leave the gaps whole for signal routing. It read exactly the
+figures of the M7 x2 trial (17.32 mV on VDD, 17.09 mV on VSS), so either the straps did not carry the
+current there or the grid builder did not build them; which of the two was not checked.
+
 The flow's grid takes both changes (commit bbf1453). The feed points stay where the plan puts them, and
 the power grid stage writes the same feed point file as before.
 
