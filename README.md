@@ -83,9 +83,12 @@ placement with its checks for unconstrained endpoints, constraints that match no
 open supplies, the early sign-off check on the placed design, and the check of the placed design against
 the floorplan and scan targets. `make final` runs the flow to the routed, repaired and extracted
 database and the GDS, and `make signoff` runs the whole `signoff` command on it and then the project's
-own checks that `signoff` does not make (clock skew and insertion delay, worst-tile IR drop, four-state
-reset simulation, scan shift through every chain, SLVT share, GDS layers, floorplan). `make model` runs
-the Murphi models, which stay outside CI.
+own checks that `signoff` does not make (clock insertion delay and skew against the specification's
+targets, with their breakdown, worst-tile IR drop at TT and SS, four-state reset simulation, scan shift
+through every chain, SLVT share, GDS layers, floorplan, and the checks of the hand-off views).
+`make views` writes and checks the hand-off views, `make paths` reports the worst paths by group,
+`make model` runs the Murphi models and `make formal` the proofs, which stay outside CI apart from the
+handshake proof.
 
 The specification, the interface specification and the design review are in `doc/`, and the run table
 and the records of the runs are in `runs/`.
