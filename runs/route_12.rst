@@ -25,7 +25,7 @@ clock tree                    02:34       latest register 553.4 ps at SS (estima
 global route                  02:47       no overflow; before repair setup -62.3 ps, hold -31.9 ps on 1,495
                                           endpoints; after repair setup -40.3 ps, 1,358 hold buffers
 detailed route                04:17       0 violations after 90 minutes (39 in run route 11)
-repair stage                  not ended   rerouting, 88 router violations after 11 iterations at landing
+repair stage                  not ended   rerouting, 66 router violations after 12 iterations at landing
 ============================  ==========  ==================================================================
 
 The repair stage read, before any change::
