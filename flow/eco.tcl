@@ -252,29 +252,41 @@ if {$geometry_changed} {
   check_placement -verbose
 
   # detailed route
-  # Should a pin still have no access point, the router stops with DRT-1231 before it routes (run route 5). The
-  # nets of that cell then lose their wiring and are routed globally again, and the router starts over, at most
-  # three times.
+  # The router runs in a session of its own on the database written here. In run route 12 it stopped on DRT-1231
+  # (a pin without access point) a minute into its first pass, and the second attempt in the same session then
+  # routed the whole design again (32,291 violations after the first pass, against 1,823 in run route 10, whose
+  # router ran once). A new session reads the wires that the database still holds. Should a pin have no access
+  # point, the nets of its cell lose their wiring here (their guides stay), the database is written again and the
+  # router starts over in a new session, at most three times.
+  set placed_odb [file rootname $::env(OUT_ODB)]_placed.odb
   for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1} message]
-    set router_log [utl::teeStringEnd]
-    if {!$failed} {
+    write_db $placed_odb
+    file delete $::env(OUT_ODB)
+    set failed [catch {exec env IN_ODB=$placed_odb OUT_ODB=$::env(OUT_ODB) DRC_REPORT=$report_dir/eco_drc.rpt \
+      openroad -no_splash -exit flow/eco_route.tcl 2>@1 | tee $report_dir/eco_route_$attempt.log >@ stdout} message]
+    set channel [open $report_dir/eco_route_$attempt.log]
+    set router_log [read $channel]
+    close $channel
+    if {!$failed && [file exists $::env(OUT_ODB)]} {
       break
     }
     if {$attempt == 3 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $router_log -> blocked]} {
-      error $message
+      error "detailed routing failed in attempt $attempt, see $report_dir/eco_route_$attempt.log"
     }
-    set blocked_inst [$block findInst $blocked]
     puts "attempt $attempt: no access point on $blocked, its nets are routed again"
-    global_route -start_incremental
+    set blocked_inst [$block findInst $blocked]
+    if {$blocked_inst eq "NULL"} {
+      set blocked_inst [$block findInst [string map {\\ {}} $blocked]]
+    }
+    if {$blocked_inst eq "NULL"} {
+      error "no instance $blocked in the database"
+    }
     foreach iterm [$blocked_inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    global_route -end_incremental
   }
   set drc [open $report_dir/eco_drc.rpt]
   set markers [regexp -all -line {^violation type} [read $drc]]
@@ -288,16 +300,20 @@ if {$geometry_changed} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
+  # repaired database
+  write_db $::env(OUT_ODB)
 }
 
-# repaired database
-# It is written before extraction, which drops the router's patches from the database.
-write_db $::env(OUT_ODB)
-
 # timing after repair
-extract_parasitics -ext_model_file $rcx_rules
+# The routed database is extracted by a second session, since this one holds the layout before routing.
 set spef_after [file rootname $::env(OUT_ODB)].spef
-write_spef $spef_after
+file delete $spef_after
+set extract_commands [join [list "source flow/settings.tcl" "read_db $::env(OUT_ODB)" \
+  "extract_parasitics -ext_model_file $rcx_rules" "write_spef $spef_after"] \n]
+exec openroad -no_splash -threads 4 -exit << $extract_commands >@ stdout 2>@ stderr
+if {![file exists $spef_after]} {
+  error "extraction of $::env(OUT_ODB) wrote no $spef_after"
+}
 foreach scene [get_scenes *] {
   read_spef -corner $scene $spef_after
 }

@@ -102,6 +102,87 @@ foreach row $feed_rows {
 }
 pdngen
 puts "M6 straps added at the feed rows: $feed_straps"
+
+# feed stubs
+# Full length, the eight feed-row straps took M6 tracks over every macro, and detailed routing of the two runs that
+# had them took 90 minutes or more (39 in run route 11) or did not finish within two hours. The current they carry spreads
+# from each feed point to the M7 straps of its net within a few microns, so each is cut back to a stub of 8 um
+# centred on each planned feed point of its net, which spans the fed strap and its two side straps. On the route 11
+# layout at SS this read 14.60 mV on VSS against 13.71 mV for the full straps and 17.09 mV without them (stubs of
+# 16 um: 13.94 mV). The cut removes the strap's V5 and V6 cuts outside the stubs and widens a stub over any cut
+# that it meets at its ends.
+set stub_half [expr {round(4.0 * $dbu)}]
+set stub_straps 0
+set stub_cuts 0
+foreach net {VDD VSS} start {25.0 50.0} {
+  set feed_x {}
+  for {set x [expr {[$core xMin] + round($start * $dbu)}]} {$x < [$core xMax]} {incr x [expr {round(50.0 * $dbu)}]} {
+    lappend feed_x $x
+  }
+  foreach swire [[$block findNet $net] getSWires] {
+    set straps {}
+    set cuts {}
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lappend cuts $box
+      } elseif {[$box getTechLayer] eq $m6 && [$box getDX] > [$core dx] / 2 && \
+          [expr {([$box yMin] + [$box yMax]) / 2}] ni $m6_straps} {
+        lappend straps $box
+      }
+    }
+    foreach strap $straps {
+      set y0 [$strap yMin]
+      set y1 [$strap yMax]
+      set stubs {}
+      foreach x $feed_x {
+        lappend stubs [list [expr {max($x - $stub_half, [$strap xMin])}] [expr {min($x + $stub_half, [$strap xMax])}]]
+      }
+      foreach cut $cuts {
+        set cut_y [expr {([$cut yMin] + [$cut yMax]) / 2}]
+        if {$cut_y < $y0 || $cut_y > $y1} {
+          continue
+        }
+        set via [$cut getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$cut getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M6" && [[$via getTopLayer] getName] ne "M6"} {
+          continue
+        }
+        set cut_x [expr {([$cut xMin] + [$cut xMax]) / 2}]
+        set inside -1
+        set index 0
+        foreach stub $stubs {
+          if {$cut_x >= [lindex $stub 0] && $cut_x <= [lindex $stub 1]} {
+            set inside $index
+            break
+          }
+          incr index
+        }
+        if {$inside < 0} {
+          odb::dbSBox_destroy $cut
+          incr stub_cuts
+        } else {
+          lassign [lindex $stubs $inside] x0 x1
+          lset stubs $inside [list [expr {min($x0, [$cut xMin])}] [expr {max($x1, [$cut xMax])}]]
+        }
+      }
+      set shape [$strap getWireShapeType]
+      odb::dbSBox_destroy $strap
+      incr stub_straps
+      foreach stub $stubs {
+        lassign $stub x0 x1
+        if {$x1 > $x0} {
+          odb::dbSBox_create $swire $m6 $x0 $y0 $x1 $y1 $shape
+        }
+      }
+    }
+  }
+}
+puts "feed-row straps cut to stubs: $stub_straps, cuts removed $stub_cuts"
+if {$stub_straps != $feed_straps} {
+  error "cut $stub_straps feed-row straps to stubs, expected $feed_straps"
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
