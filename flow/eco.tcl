@@ -263,7 +263,7 @@ if {$geometry_changed} {
     write_db $placed_odb
     file delete $::env(OUT_ODB)
     set failed [catch {exec env IN_ODB=$placed_odb OUT_ODB=$::env(OUT_ODB) DRC_REPORT=$report_dir/eco_drc.rpt \
-      openroad -no_splash -exit flow/eco_route.tcl 2>@1 | tee $report_dir/eco_route_$attempt.log >@ stdout} message]
+      openroad -no_splash -exit flow/eco_route.tcl |& tee $report_dir/eco_route_$attempt.log >@ stdout} message]
     set channel [open $report_dir/eco_route_$attempt.log]
     set router_log [read $channel]
     close $channel
