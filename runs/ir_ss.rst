@@ -82,8 +82,43 @@ row instead of in the gaps, which would leave the gaps whole for signal routing.
 figures of the M7 x2 trial (17.32 mV on VDD, 17.09 mV on VSS), so either the straps did not carry the
 current there or the grid builder did not build them; which of the two was not checked.
 
-The flow's grid takes both changes (commit bbf1453). The feed points stay where the plan puts them, and
+The flow's grid took both changes in commit bbf1453. The feed points stay where the plan puts them, and
 the power grid stage writes the same feed point file as before.
+
+Feed stubs
+----------
+
+With the eight feed-row straps at full length, detailed routing took 90 minutes in run route 12 (39 in
+run route 11), and runs route 13 and route 14 still had 37 and 141 router violations when they were
+stopped after about two hours. Over the macros M6 is the only lengthwise layer, and the straps took 48
+of its free tracks over every macro. The current that a feed-row strap carries leaves it within a few
+microns of the feed point, so each strap is cut back to a stub centred on every planned feed point of
+its net. The grid stage cuts the strap after the grid is built and removes its V5 and V6 cuts outside
+the stubs. Same method as above (route 11 layout, SS power), with the grid stage's own code for the
+full straps and the stubs (worst pin of each rail in each tile, mV):
+
+==========  =======  =======  =========  =========  =========  =========
+tile (um)   full     full     stub 16    stub 16    stub 8     stub 8
+            VDD      VSS      VDD        VSS        VDD        VSS
+==========  =======  =======  =========  =========  =========  =========
+2-52        9.37     11.80    9.59       12.26      9.93       12.76
+52-102      11.93    13.71    12.31      13.94      12.69      14.60
+102-152     11.54    13.10    12.14      13.72      12.64      14.21
+152-202     11.34    10.72    11.87      10.98      12.33      11.51
+202-252     9.31     7.73     9.62       7.80       10.02      8.16
+252-302     8.83     6.79     7.18       5.96       7.59       6.23
+302-352     9.58     8.12     7.61       7.17       8.01       7.42
+352-402     7.62     7.09     7.49       7.09       7.89       7.36
+402-452     7.10     5.76     7.38       5.82       7.79       6.05
+452-502     6.23     4.68     8.38       5.41       8.92       5.73
+502-552     7.18     4.44     9.04       7.30       9.63       7.82
+==========  =======  =======  =========  =========  =========  =========
+
+The full straps read 13.71 mV here against 12.98 mV in the trial above, which placed the added straps
+by hand at other heights. The stub runs chose another leaf bank than the full straps, which moved
+4.7 mA from the tile at 302 um to the tile at 502 um. Stubs of 8 um read 14.60 mV (2.32%), 2.4 mV
+inside the target, and take an M6 track over 16% of the strip's length instead of all of it. The
+flow takes them (commit f577248).
 
 Not run or checked
 ------------------
