@@ -13,6 +13,7 @@ include flow/ci.mk
 include flow/signoff.mk
 include flow/views.mk
 include flow/paths.mk
+include flow/picture.mk
 include tests/formal/formal.mk
 
 help:
