@@ -168,10 +168,23 @@ once without it. The latest register of a tap includes its SRAM clocks counted 4
 target for all taps higher: before repair the taps ended at 591 to 697 ps and at 542 to 640 ps, both
 worse, and the trials were stopped.
 
-What would take the balancing off the deepest branch: the flow's tap balance compares the mean
-arrival of each tap, and the west tap's mean is pulled early by its 470 ungated registers, so it gets
-two delay buffers although its gated registers are the latest of the block; and the tree builder adds
-its own delay buffers above the taps. Neither was changed in this session.
+A further trial on the placement of run route 16 judged each tap by its latest register with the SRAM
+clocks left out. Before the tap balance, the latest registers per tap read (ps at SS, tree stage)::
+
+   tap          clk_tap_0  clk_tap_1  clk_tap_2  clk_tap_3  clk_tap_4  clk_tap_5  clk_tap_6  clk_tap_7
+   latest        564.9      555.2      601.7      584.4      575.2      585.3      582.0      590.1
+
+So the west tap is not the latest once its registers are judged by their latest arrival. The tree
+builder's own delay buffers above the taps, 155 ps ahead of ``clk_tap_2`` in run route 11, already
+carry every tap past the west tap's gated registers, and the flow's balance only adds to that. With the
+balance judged this way the latest register rose to 612.0 ps, setup before repair fell to -111.1 ps
+on the root separator gate enables, and the trial was stopped.
+
+The part that sets the insertion is therefore the tree builder's balancing to its own estimate of the
+deepest branch, on a trunk that runs 280 um from the pin to a root in the middle of the strip and back
+250 um to the west tap. A trunk rooted at the pin with the taps along it would take about 160 um of
+wire off the deepest path, but the tree builder then no longer balances the gated branches, and that
+needs a balance of the flow's own. It was not built in this session.
 
 Not run or checked
 ------------------
