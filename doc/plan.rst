@@ -919,10 +919,11 @@ from the VDD points. They stand for the bump plan of the package.
    * - M6
      - 0.288 um at a pitch of 4.352 um, 17.8% of the tracks
      - the lengthwise signals over the macros keep the rest
-   * - M6 at the feed rows
-     - one more strap of each net in each of the two gaps next to a feed row, eight in all, 20.6% of the
-       tracks with the regular straps
-     - the fed M7 strap carried each point's current alone to M6 crossings 4.35 um apart
+   * - M6 at the feed points
+     - one more strap of each net in each of the two gaps next to a feed row, cut to a stub of 8 um
+       centred on each feed point of its net
+     - the fed M7 strap carried each point's current alone to M6 crossings 4.35 um apart, and full-length
+       straps took 48 free M6 tracks over every macro
    * - M7
      - 0.544 um, two sets a quarter pitch apart, each with one strap of each net every 9.984 um
      - every feed point lies within 1 um of a strap of its net, and the run between the feed rows is halved
@@ -939,7 +940,8 @@ With one strap at each feed point, 3 by 2 V6 cuts and M5 every 5.4 um, sign-off 
 the project's own IR report on the same placement and power. At SS, with the cell power of the workload
 computed from the SS libraries, the route 11 layout still read 18.32 mV on VSS, and nearly all of it lay
 between the feed point and the M7 straps around it (Sheema-RST run records, IR drop at SS on SS power). The
-M6 straps at the feed rows and the second M7 set take it to 12.98 mV on the same layout.
+M6 stubs at the feed points and the second M7 set take it to 14.60 mV on the same layout (full-length
+M6 straps at the feed rows: 13.71 mV).
 
 IR budget
 ---------
