@@ -151,6 +151,52 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
   -sink_clustering_enable -balance_levels -dont_use_dummy_load
 repair_clock_nets
 
+# spine from the clock pin
+# The tree builder roots its trunk in the middle of the strip, so the clock ran 280 um east from the pin and back
+# 250 um to the west tap, whose gated registers are the deepest, and its delay buffers held every other tap to
+# that (run route 11: 614.8 ps at SS). The trunk is replaced by a chain of buffers from the pin along the taps,
+# and the tap balance below delays the taps near the pin instead. On the placement of run route 16 this took the
+# latest register from 609.4 to 507.7 ps at SS at the tree stage.
+set trunk {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || [string match clock_tap_* [$inst getName]]} {
+      continue
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      error "[$inst getName] on the clock trunk is not a buffer"
+    }
+    lappend trunk $inst
+    lappend pending [[$inst findITerm Y] getNet]
+  }
+}
+foreach inst $trunk {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+set spine_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set driven $clock_net
+foreach tap [lsort -integer -index 0 $taps] {
+  lassign $tap x tap_net
+  set tap_inst [[$tap_net getFirstOutput] getInst]
+  set node [odb::dbInst_create $block $spine_master clock_spine_[string range [$tap_net getName] 8 end]]
+  lassign [$tap_inst getLocation] tap_x tap_y
+  $node setLocation [expr {$tap_x - [$spine_master getWidth]}] $tap_y
+  $node setPlacementStatus PLACED
+  set node_net [odb::dbNet_create $block clk_spine_[string range [$tap_net getName] 8 end]]
+  $node_net setSigType CLOCK
+  [$node findITerm A] connect $driven
+  [$node findITerm Y] connect $node_net
+  [$tap_inst findITerm A] connect $node_net
+  set driven $node_net
+}
+puts "clock trunk buffers removed [llength $trunk], spine buffers [llength $taps]"
+
 # leaf buffers at their registers
 # The tree builder puts a small gated branch's leaf buffers on the points of its H-tree, which for the
 # root separators, whose 32 registers are spread over up to 124 x 53 um, lay up to 40 um from the
@@ -260,15 +306,14 @@ foreach pair $macro_gates {
 }
 
 # tap balance
-# The tree builder leaves the taps' mean register arrivals up to 110 ps apart at SS. Each round puts one delay
-# buffer ahead of every tap whose registers come more than 12 ps before those of the latest tap as first
-# measured. That target stays fixed, because a target taken afresh each round kept rising and added 70 ps to the
+# On the spine the taps' mean register arrivals lie up to 210 ps apart at SS. Each round puts one delay buffer
+# ahead of every tap whose registers come more than 12 ps before those of the latest tap as first measured. That target stays fixed, because a target taken afresh each round kept rising and added 70 ps to the
 # whole tree. The parasitics are estimated afresh every round, because the estimate does not follow edits made
 # through the database.
 set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set balance_tolerance 12.0
 set delays [lrepeat [llength $taps] 0]
-for {set round 0} {$round < 10} {incr round} {
+for {set round 0} {$round < 16} {incr round} {
   estimate_parasitics -placement
   set means {}
   foreach tap $taps {
