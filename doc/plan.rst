@@ -855,9 +855,11 @@ the tree is built. The tree builder places the leaf buffers of a small gated bra
 and the separators' registers are spread over up to 124 x 53 um, so those buffers lay up to 40 um
 from their registers and broke the 60 ps clock pin slew limit at TT (run route 7).
 
-The tree builder makes the tree below each tap, and the flow then balances the taps. Each tap whose
-mean register arrival lies more than 12 ps before that of the latest tap gets delay buffers ahead of it,
-against the latest tap as first measured. A register clock gate whose registers lie more than 15 ps
+The tree builder makes the tree below each tap. The taps hang on a spine of BUFx16f buffers, one beside
+each tap, that runs from the ``clk`` pin east along the row of taps, so a tap's clock has come no
+further than the tap itself. The flow then balances the taps. Each tap whose mean register arrival lies
+more than 12 ps before that of the latest tap gets delay buffers ahead of it, against the latest tap as
+first measured, so the taps near the pin carry the delay and the deepest branch carries none. A register clock gate whose registers lie more than 15 ps
 from the mean of all registers is moved to a tree driver within 30 um that brings them nearer. Sign-off
 holds every register on a port path within 5% of the period (45 ps) of the mean of those registers, so
 each such register on the ungated tree that lies more than 20 ps from the mean is moved in the same way.
@@ -890,11 +892,15 @@ registers of one tap and 10 ps. At FF the same parts give 102 + 122 + 15 + 30 + 
 so 370 ps, and a spread of 45 ps. The own clock check holds ``clk`` in ``func`` to these targets at both
 corners.
 
-The tree does not meet them yet. In run route 11 the latest register came 614.8 ps after the pin at SS
-(65.6 ps of spread), because the tree builder and the flow's tap balance both put delay buffers on the
+Up to run route 16 the tree builder built the trunk itself, from a root in the middle of the taps, and
+the tree did not meet these targets. In run route 11 the latest register came 614.8 ps after the pin at
+SS (65.6 ps of spread), because the tree builder and the flow's tap balance both put delay buffers on the
 deepest branch as well: 94 ps at SS on the west tap. Estimated with M6 for its lengthwise wires and M5
 across, the tree came out 58 ps earlier at the tree stage, but once routed it reached 627.5 ps with
-108.1 ps of spread (run route 12), so the flow keeps the M5 estimate.
+108.1 ps of spread (run route 12), so the flow keeps the M5 estimate. With the spine the west tap's
+clock no longer travels to the middle and back, and on the placement of run route 16 the latest
+register came 507.7 ps after the pin at SS at the tree stage (45.3 ps of spread), against 609.4 ps with
+the tree builder's trunk.
 
 Power grid
 ==========
