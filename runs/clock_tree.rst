@@ -186,6 +186,30 @@ deepest branch, on a trunk that runs 280 um from the pin to a root in the middle
 wire off the deepest path, but the tree builder then no longer balances the gated branches, and that
 needs a balance of the flow's own. It was not built in this session.
 
+Spine from the pin
+------------------
+
+The trunk that the tree builder makes runs from a root in the middle of the strip. The flow now removes
+it after the tree is built (24 buffers on the placement of run route 16, among them the 15 delay
+buffers ahead of the taps) and drives the taps from a chain of BUFx16f buffers, one beside each tap, from
+the ``clk`` pin east along the row of taps. The tree below each tap stays as the tree builder made it,
+and the flow's tap balance then delays the taps near the pin. On the placement of run route 16, with the
+own clock check on the tree stage's database (placement parasitics, ``func``):
+
+===============================  ==========  ==========  ==========  ==========
+tree                             SS latest   SS spread   FF latest   FF spread
+===============================  ==========  ==========  ==========  ==========
+tree builder's trunk (main)      609.4       36.8        406.1       34.9
+spine from the pin               507.7       45.3        322.8       40.6
+===============================  ==========  ==========  ==========  ==========
+
+The tap balance put 9 delay buffers ahead of each of the two west taps and none ahead of ``clk_tap_6``,
+the latest tap on the spine (mean register arrivals before balancing 273.5 ps at the west tap and
+482.9 ps there). With the stage's own repair, setup ended at +3.5 ps and hold at +3.5 ps, against
++14.2 ps and +3.8 ps with the tree builder's trunk. The common clock path of two taps is now shorter,
+so more of each path is derated. The spine is in the flow from commit e5cc2f8 and is carried through
+routing in run route 17.
+
 Not run or checked
 ------------------
 
