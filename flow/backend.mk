@@ -23,7 +23,7 @@ $(PNR_DIR)/9_route.odb: $(PNR_DIR)/8_grt.odb flow/route.tcl
 # The repair after extraction works on both modes at both corners and routes only the nets that it changed.
 $(PNR_DIR)/9_eco.odb: $(PNR_DIR)/9_route.odb flow/eco.tcl flow/eco_route.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	$(call run_stage,IN_ODB=$< OUT_ODB=$@ REPORT_DIR=$(PNR_REPORTS) SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
-	  $(OPENROAD) -no_splash -exit flow/eco.tcl,9_eco)
+	  ROUTE_DRC=$(PNR_REPORTS)/route_drc.rpt $(OPENROAD) -no_splash -exit flow/eco.tcl,9_eco)
 
 $(PNR_DIR)/10_final.odb $(PNR_DIR)/10_final.gds &: $(PNR_DIR)/9_eco.odb flow/finish.tcl $(PLATFORM_FILES)
 	$(call run_stage,IN_ODB=$< OUT_ODB=$(PNR_DIR)/10_final.odb OUT_DEF=$(PNR_DIR)/10_final.def \

@@ -143,6 +143,29 @@ set places_repaired [cell_places $block]
 set geometry_changed [expr {$places_repaired ne $places_before || [net_pins $block $places_repaired] ne $pins_before}]
 puts "repair changed the layout: $geometry_changed"
 
+# nets at the router's last violations
+# Detailed routing can end with a few violations left (run route 15: one M2 spacing at an L2 macro pin after 64
+# iterations). The signal nets named at them lose their wiring and are routed again with the repair.
+set marked_nets {}
+set channel [open $::env(ROUTE_DRC)]
+foreach {line name} [regexp -all -inline -line {net:(\S+)} [read $channel]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "net $name of $::env(ROUTE_DRC) is not in the database"
+  }
+  if {[$net getSigType] eq "SIGNAL"} {
+    dict set marked_nets $name $net
+  }
+}
+close $channel
+puts "nets at router violations: [dict size $marked_nets]"
+if {[dict size $marked_nets]} {
+  set geometry_changed 1
+}
+
 if {$geometry_changed} {
   # placement of new and resized cells
   # Cells that the repair left alone are locked, so that legalization moves only new and resized cells and the
@@ -186,6 +209,12 @@ if {$geometry_changed} {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  dict for {name net} $marked_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
