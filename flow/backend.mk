@@ -4,7 +4,7 @@ cts: $(PNR_DIR)/7_cts.odb
 
 route: $(PNR_DIR)/9_route.odb
 
-eco: $(PNR_DIR)/9_eco.odb
+eco: $(PNR_DIR)/9_eco_2.odb
 
 final: $(PNR_DIR)/10_final.gds
 
@@ -25,7 +25,14 @@ $(PNR_DIR)/9_eco.odb: $(PNR_DIR)/9_route.odb flow/eco.tcl flow/eco_route.tcl $(S
 	$(call run_stage,IN_ODB=$< OUT_ODB=$@ REPORT_DIR=$(PNR_REPORTS) SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
 	  ROUTE_DRC=$(PNR_REPORTS)/route_drc.rpt $(OPENROAD) -no_splash -exit flow/eco.tcl,9_eco)
 
-$(PNR_DIR)/10_final.odb $(PNR_DIR)/10_final.gds &: $(PNR_DIR)/9_eco.odb flow/finish.tcl $(PLATFORM_FILES)
+# A second round starts from the extraction of the first one's routing, which moved launch flop delays by up to
+# 34 ps where the first round's buffers took load off a net (run route 15: hold -4.3 ps at FF after a repair to
+# 8 ps). It routes again only where it changes the layout.
+$(PNR_DIR)/9_eco_2.odb: $(PNR_DIR)/9_eco.odb flow/eco.tcl flow/eco_route.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$(call run_stage,IN_ODB=$< OUT_ODB=$@ REPORT_DIR=$(PNR_REPORTS)/eco_2 SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+	  ROUTE_DRC=$(PNR_REPORTS)/eco_drc.rpt $(OPENROAD) -no_splash -exit flow/eco.tcl,9_eco_2)
+
+$(PNR_DIR)/10_final.odb $(PNR_DIR)/10_final.gds &: $(PNR_DIR)/9_eco_2.odb flow/finish.tcl $(PLATFORM_FILES)
 	$(call run_stage,IN_ODB=$< OUT_ODB=$(PNR_DIR)/10_final.odb OUT_DEF=$(PNR_DIR)/10_final.def \
 	  OUT_GDS=$(PNR_DIR)/10_final.gds OUT_SPEF=$(PNR_DIR)/10_final.spef REPORT_DIR=$(PNR_REPORTS) \
 	  SDC_FILE=$(SDC_FUNC) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/finish.tcl,10_final)
