@@ -120,6 +120,11 @@ by hand at other heights. The stub runs chose another leaf bank than the full st
 inside the target, and take an M6 track over 16% of the strip's length instead of all of it. The
 flow takes them (commit f577248).
 
+Routed, the stubs did not settle the question of routing time. On the same placement, run route 16
+took 1 h 48 min to one violation and run route 17 (with the clock spine) 50 minutes to none, while run
+route 15, with no feed-row M6 at all, took 59 minutes to one violation. The full straps were therefore
+not shown to be the cause of the long routing of runs route 12 to route 14.
+
 Not run or checked
 ------------------
 
