@@ -288,6 +288,21 @@ if {$geometry_changed} {
   # point, the nets of its cell lose their wiring here (their guides stay), the database is written again and the
   # router starts over in a new session, at most three times.
   set placed_odb [file rootname $::env(OUT_ODB)]_placed.odb
+
+  # whole reroute
+  # With many added cells the incremental route does not settle: after 262 hold buffers in run route 17 it stood
+  # at 67 violations after six passes and 45 minutes, where the whole design had routed clean from its guides in
+  # 50. Above 100 added cells every wire is removed and the router starts from the guides.
+  if {$added > 100} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "cells added $added, every wire removed ($cleared nets)"
+  }
   for {set attempt 1} {1} {incr attempt} {
     write_db $placed_odb
     file delete $::env(OUT_ODB)
