@@ -256,3 +256,33 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - 0 before repair
      - not measured
      - Route 12: the closure flow from a clean clone
+   * - route 15
+     - RTL 5d56949 (frozen), trial branch of f577248 without the feed-row M6 straps (not on main), stages 1 to 2 of route 13
+     - detailed routing (1 violation); repair stage in two rounds run by hand, no GDS
+     - +13.3 (after the second round)
+     - 0
+     - +8.0 (FF, both modes)
+     - 0
+     - 0 after the repair stage
+     - 32,927
+     - Route 15: the repair stage on a routed trial layout
+   * - route 16
+     - RTL 5d56949 (frozen), clean clone of 6a31503 (feed stubs), stages 1 to 2 of route 13
+     - detailed routing, 1 violation after 64 iterations; stopped
+     - -12.2 (global route)
+     - not measured
+     - -5.4 (FF, global route)
+     - 0
+     - 1
+     - 32,960 (global route)
+     - Route 16: the feed stubs with the tree builder's trunk
+   * - route 17
+     - RTL 5d56949 (frozen), clean clone of e5cc2f8 (clock spine), stages 1 to 6 of route 16, moved to f762e13 before the repair stage
+     - detailed routing (0 violations); repair stage stopped in its router at 67 violations
+     - -32.9 (routed, before repair)
+     - -154.6 (routed, before repair)
+     - -6.6 (FF, routed, before repair)
+     - 0
+     - 0 before repair
+     - 32,936 (global route)
+     - Route 17: the clock spine through detailed routing
