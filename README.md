@@ -5,12 +5,12 @@ translates a 48-bit fabric address into a remote node and a remote address by se
 3,072 ranges, held as a pipelined B+-tree in 19 SRAM macros, at one lookup per cycle at 1.1 GHz. The
 block is built on ASAP7 with the metal stack cut to M7.
 
-![routed layout, run route 11](runs/route_10.png)
+![layout of run route 11: macros by level, standard-cell density and pins by group](runs/layout_route11.png)
 
-The picture is the routed design of runs route 10 and route 11 (the same layout): the request
-register and the 31-key root at the west end, then the L1, L2 and L3 macros and the twelve leaf banks
-in pipeline order, with the lookup pins on the north edge and the update, ring and scan pins on the
-south edge.
+The picture is the signed-off layout of run route 11, drawn by `make picture` (`flow/layout_picture.py`)
+from its final database: the request register and the 31-key root at the west end, then the L1, L2 and
+L3 macros and the twelve leaf banks in pipeline order, with the lookup pins on the north edge and the
+update, ring and scan pins on the south edge. Grey shows the standard-cell area in each 2.1 um bin.
 
 ## Status
 
@@ -19,15 +19,27 @@ clone gave SIGNOFF PASS with 28 checks passed, and the project's own checks pass
 small (setup +4.7 ps at SS, hold +5.0 ps at FF), and the present flow has not yet been carried through
 sign-off, so the design as it stands on this branch is not signed off.
 
-The flow has since changed for margin. The power grid adds M6 straps at the feed rows and a second M7
-strap set, which took the own IR drop at SS, now computed on the workload's SS power, from 18.32 mV
-(2.91%) to 12.98 mV (2.06%) on the route 11 layout, against a target of 17.0 mV (2.7%). The repair stage
-targets 10 ps of setup and 8 ps of hold, and the shift mode's constraints now clock the 2,147 scan flops
-behind clock gates, which the timer had left out. The specification sets targets for the clock tree
-(560 ps insertion and 70 ps spread at SS); no tree has met them, and the miss stands in
-`signoff/pending`. The first run of the changed flow (route 12) routed without violations but had not
-finished its repair stage. The records are in `runs/`: the IR trials, the clock tree breakdown, the
-paths by group, the hand-off views and their checks, the planted faults and the mutants.
+The flow has since changed for margin, each change from a run record in `runs/`:
+
+- Power grid: a second M7 strap set, and M6 straps at the feed rows cut to stubs of 8 um at the feed
+  points. On the route 11 layout and SS power the own IR check read 14.60 mV (2.32%) on VSS, against
+  18.32 mV (2.91%) before and a target of 17.0 mV (2.7%).
+- Clock tree: a spine of buffers from the `clk` pin along the channel taps replaces the tree builder's
+  trunk from the middle of the strip. Routed and extracted in run route 18 (after the first repair
+  round), the latest register comes 508.4 ps after the pin at SS with 67.5 ps of spread, and 317.0 ps
+  with 41.9 ps at FF, inside the specification's targets of 560 and 70 ps at SS and 370 and 45 ps at
+  FF (614.8 and 65.6 ps at SS in run route 11).
+- Repair stage: setup to 10 ps and hold to 8 ps at FF in both modes, the router in a session of its
+  own, the nets at the detailed router's last violations routed again, a whole reroute from the guides
+  above 100 added cells, and a second round from the extraction of the first.
+- Shift constraints: the scan enable is held at the scan flops, so the 2,147 scan flops behind clock
+  gates are timed in `shift`.
+
+Run route 18, the present flow from RTL to the repair stage, was in its second repair round at
+landing: its first round had routed clean with setup at -13.9 ps at SS and hold at +4.5 ps at FF, and
+the second had taken 7 Vt swaps and 12 added cells. It has no GDS or sign-off. The records are in
+`runs/`: the IR trials, the clock tree breakdown and the spine, the repair stage trials, the paths by
+group, the hand-off views and their checks, the planted faults and the mutants.
 
 The RTL is frozen at commit 5d56949. The outline at freeze is a die of 559.872 x 114.480 um
 (64,094 um2) around a core of 555.552 x 110.160 um, at 52.0% starting utilization, 5:1, long axis
@@ -50,8 +62,8 @@ east-west.
 | pin edges, macro order and orientation | as planned | 561 checks pass | `make signoff`, route 11 |
 | layers M1 to M7 only | no M8, M9, V7, V8 | no shape above M7 in the GDS; router violations 0 | `make signoff`, route 11 |
 | static IR drop per rail | 3% | `signoff` at TT: 2.38% VDD, 2.40% VSS; own check on VSS: 2.43% at TT and 2.91% (18.32 mV) at SS on SS power (estimates) | `make signoff`, route 11; SS power of commit 650cf05 |
-| own IR target at SS | 2.7% (17.0 mV) | 12.98 mV (2.06%) with the present grid on the route 11 placement and power; not yet on a routed layout of the present flow | grid trials, commit bbf1453 |
-| clock tree targets | 560 ps insertion, 70 ps spread at SS | 614.8 ps and 65.6 ps (route 11), 627.5 ps and 108.1 ps (route 12); missed, pending | own check-clock, commit 1e203e5 |
+| own IR target at SS | 2.7% (17.0 mV) | 14.60 mV (2.32%) with the present grid on the route 11 placement and power; not yet on a signed-off layout of the present flow | grid trials, commit f577248 |
+| clock tree targets | 560 ps insertion, 70 ps spread at SS; 370 and 45 ps at FF | 508.4 and 67.5 ps at SS, 317.0 and 41.9 ps at FF, routed and extracted after the first repair round; not yet on a signed-off layout (route 11: 614.8 and 65.6 ps at SS) | own check-clock on run route 18, commit b2eaaaa |
 | DRC and LVS | no class beyond a stock block's | DRC passes, LVS passes | `make signoff`, route 11 |
 | placed cells | about 50,000 planned | 35,792 standard cells placed, 39,757 after the tree and repair; the specification corrects the planned size to this | route 11 |
 
@@ -87,6 +99,7 @@ own checks that `signoff` does not make (clock insertion delay and skew against 
 targets, with their breakdown, worst-tile IR drop at TT and SS, four-state reset simulation, scan shift
 through every chain, SLVT share, GDS layers, floorplan, and the checks of the hand-off views).
 `make views` writes and checks the hand-off views, `make paths` reports the worst paths by group,
+`make picture` draws the layout picture of the final database,
 `make model` runs the Murphi models and `make formal` the proofs, which stay outside CI apart from the
 handshake proof.
 
