@@ -900,7 +900,9 @@ across, the tree came out 58 ps earlier at the tree stage, but once routed it re
 108.1 ps of spread (run route 12), so the flow keeps the M5 estimate. With the spine the west tap's
 clock no longer travels to the middle and back, and on the placement of run route 16 the latest
 register came 507.7 ps after the pin at SS at the tree stage (45.3 ps of spread), against 609.4 ps with
-the tree builder's trunk.
+the tree builder's trunk. Routed and extracted (run route 18, after the first repair round) it came
+508.4 ps after the pin with 67.5 ps of spread at SS, and 317.0 ps with 41.9 ps at FF, which meets the
+targets at both corners.
 
 Power grid
 ==========

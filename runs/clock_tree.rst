@@ -207,8 +207,29 @@ The tap balance put 9 delay buffers ahead of each of the two west taps and none 
 the latest tap on the spine (mean register arrivals before balancing 273.5 ps at the west tap and
 482.9 ps there). With the stage's own repair, setup ended at +3.5 ps and hold at +3.5 ps, against
 +14.2 ps and +3.8 ps with the tree builder's trunk. The common clock path of two taps is now shorter,
-so more of each path is derated. The spine is in the flow from commit e5cc2f8 and is carried through
-routing in run route 17.
+so more of each path is derated. The spine is in the flow from commit e5cc2f8.
+
+Routed, in run route 18 (the detailed route of run route 17 after the repair stage's first round,
+which leaves the clock nets as they are but routes every net again from its guides), the own clock
+check on the extracted SPEF gave::
+
+   clock tree at the slow corner in mode func, parasitics extracted, build/pnr/9_eco.spef
+   clock      cells  flops insert_min insert_avg insert_max     skew  macros macro_min macro_max   advance
+   clk         1003   6155     440.9     475.2     508.4     67.5      19     402.2     475.4      51.9
+
+   clock tree at the fast corner in mode func, parasitics extracted, build/pnr/9_eco.spef
+   clk         1003   6155     275.1     295.3     317.0     41.9      19     245.1     282.2      33.0
+
+   check_clock: PASS at slow in func
+   check_clock: PASS at fast in func
+   check_clock: PASS at slow in shift
+   check_clock: PASS at fast in shift
+
+The latest register comes 106 ps earlier than in run route 11 at SS, within the 560 ps target, and the
+spread of 67.5 ps is 2.5 ps inside its target of 70 ps. The spine costs hold instead: 262 hold buffers
+in the first repair round against 15 in run route 10 (Sheema-RST run records, Route 17: the clock
+spine through detailed routing). The check was run by hand on that intermediate database, not by
+``make signoff`` on a final one.
 
 Not run or checked
 ------------------
