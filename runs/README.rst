@@ -286,3 +286,13 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - 0 before repair
      - 32,936 (global route)
      - Route 17: the clock spine through detailed routing
+   * - route 18
+     - RTL 5d56949 (frozen), clean clone of b2eaaaa, stages 1 to 9 of route 17
+     - repair stage, second round routing at landing; no GDS
+     - -13.9 (after the first round)
+     - -94.3 (after the first round)
+     - +4.5 (FF, both modes, after the first round)
+     - 0
+     - 0 after the first round
+     - 32,956 (after the first round)
+     - Route 18: the present flow through the repair stage
