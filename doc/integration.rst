@@ -242,6 +242,11 @@ which runs at SS and FF only. The SRAM clocks arrive ahead of the registers that
 design. The clock tree paths in the models (``max_clock_tree_path`` of ``clk``) are without derates
 and span all sinks, clock gates included; use the table above for balancing.
 
+The present flow drives the channel taps from a spine of buffers that starts at the ``clk`` pin, and
+its clock comes about 100 ps earlier. On run route 18, after its first repair round and not signed off,
+the registers' late arrivals at SS spanned 440.9 to 508.4 ps (mean 475.2 ps) and at FF 275.1 to
+317.0 ps (mean 295.3 ps). A chip built on a later release must take that release's figures.
+
 In ``shift`` both clocks run at 10 ns (100 MHz), and the tree of ``clk`` reaches 4,008 registers with
 the same tree (late arrival, mean 582.4 ps at SS and 380.0 ps at FF, run route 11,
 ``clock_shift_slow.txt`` and ``clock_shift_fast.txt``).
