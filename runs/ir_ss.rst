@@ -125,6 +125,37 @@ took 1 h 48 min to one violation and run route 17 (with the clock spine) 50 minu
 route 15, with no feed-row M6 at all, took 59 minutes to one violation. The full straps were therefore
 not shown to be the cause of the long routing of runs route 12 to route 14.
 
+Routed layout of the present flow
+---------------------------------
+
+The check at SS was run by hand on run route 18 after the repair stage's first round (its database and
+extracted SPEF), with the pin activities of the sign-off power run of run route 11, since run route 18
+had no sign-off. Both netlists come from the same synthesis, and run route 18's repair buffers take
+the activity of the nets that they drive::
+
+   logic power workload activity of .../activity/activity.tcl at SS, 162758 cells
+   standard cell power 14.84 mW, macro power 68.22 mW
+   check_ir: PASS at SS, worst 14.67 mV (2.33%) on VSS, limit 17.0 mV
+
+==========  ==========  ==========  ==========
+tile (um)   current mA  VDD mV      VSS mV
+==========  ==========  ==========  ==========
+2-52        3.55        9.47        12.47
+52-102      21.58       12.76       14.67
+102-152     21.81       12.66       14.25
+152-202     17.99       12.40       11.37
+202-252     10.18       9.84        8.25
+252-302     5.10        7.51        6.30
+302-352     9.77        7.87        6.86
+352-402     11.58       8.03        7.25
+402-452     8.75        7.72        6.08
+452-502     8.45        8.93        5.94
+502-552     13.07       9.63        7.82
+==========  ==========  ==========  ==========
+
+The routed layout reads within 0.07 mV of the stub trial on the route 11 layout (14.60 mV), 2.3 mV
+inside the target.
+
 Not run or checked
 ------------------
 
