@@ -162,7 +162,8 @@ Not run or checked
 The trials kept route 11's signal routing out of the picture, so the trial grid was not checked for
 routing or DRC there. The first routed run of the changed flow (run route 12) routed with no violation,
 but detailed routing took 90 minutes against 39 in run route 11, and runs route 13 and route 14 did not
-finish it within the session (Sheema-RST run records, Clock tree: where the insertion delay goes). No
-run of the changed flow reached the final database, so the drop with the new grid has not been read on
-a routed layout with its own workload power, and sign-off's ``ir`` has not been run on it. No SS power
-analysis of the macros exists, and their current is the same at both corners in this check.
+finish it within the session (Sheema-RST run records, Clock tree: where the insertion delay goes). The
+routed layout of run route 18 was read with the activity of another run's netlist, before its second
+repair round, and no run of the present flow has reached a final database, so sign-off's ``ir`` and
+the check at TT have not been run on the stubs. No SS power analysis of the macros exists, and their
+current is the same at both corners in this check.
