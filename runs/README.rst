@@ -288,11 +288,11 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - Route 17: the clock spine through detailed routing
    * - route 18
      - RTL 5d56949 (frozen), clean clone of b2eaaaa, stages 1 to 9 of route 17
-     - repair stage, second round routing at landing; no GDS
-     - -13.9 (after the first round)
-     - -94.3 (after the first round)
-     - +4.5 (FF, both modes, after the first round)
+     - GDS, extracted; ``signoff`` FAIL on one item (``electrical``, port buffer at ``scan_en``), own checks pass
+     - +10.2
      - 0
-     - 0 after the first round
-     - 32,956 (after the first round)
+     - +7.3 (FF, both modes)
+     - 0
+     - 0
+     - 5,888.7 (cells, sign-off)
      - Route 18: the present flow through the repair stage

@@ -25,9 +25,8 @@ The flow has since changed for margin, each change from a run record in `runs/`:
   points. On the route 11 layout and SS power the own IR check read 14.60 mV (2.32%) on VSS, against
   18.32 mV (2.91%) before and a target of 17.0 mV (2.7%).
 - Clock tree: a spine of buffers from the `clk` pin along the channel taps replaces the tree builder's
-  trunk from the middle of the strip. Routed and extracted in run route 18 (after the first repair
-  round), the latest register comes 508.4 ps after the pin at SS with 67.5 ps of spread, and 317.0 ps
-  with 41.9 ps at FF, inside the specification's targets of 560 and 70 ps at SS and 370 and 45 ps at
+  trunk from the middle of the strip. On the final database of run route 18 the latest register
+  comes 508.4 ps after the pin at SS with 67.5 ps of spread, and 317.0 ps with 41.9 ps at FF, inside the specification's targets of 560 and 70 ps at SS and 370 and 45 ps at
   FF (614.8 and 65.6 ps at SS in run route 11).
 - Repair stage: setup to 10 ps and hold to 8 ps at FF in both modes, the router in a session of its
   own, the nets at the detailed router's last violations routed again, a whole reroute from the guides
@@ -35,11 +34,14 @@ The flow has since changed for margin, each change from a run record in `runs/`:
 - Shift constraints: the scan enable is held at the scan flops, so the 2,147 scan flops behind clock
   gates are timed in `shift`.
 
-Run route 18, the present flow from RTL to the repair stage, was in its second repair round at
-landing: its first round had routed clean with setup at -13.9 ps at SS and hold at +4.5 ps at FF, and
-the second had taken 7 Vt swaps and 12 added cells. It has no GDS or sign-off. The records are in
-`runs/`: the IR trials, the clock tree breakdown and the spine, the repair stage trials, the paths by
-group, the hand-off views and their checks, the planted faults and the mutants.
+Run route 18 carried the present flow from RTL to a final database and GDS. Its sign-off failed on
+one item: the `scan_en` port net drives one scan flop's SE pin beside its two buffers, which the
+`electrical` check's port buffer item refuses (27 checks passed, among them setup at +10.2 ps at SS,
+hold at +7.3 ps at FF in both modes, `ir` at 1.92% at TT, DRC and LVS). Every own check passed on
+it. The fix belongs in the placement stage and is listed in `signoff/pending`. The records are in
+`runs/`: the IR trials, the clock tree breakdown and the spine, the repair stage trials, runs route 15
+to route 18, the paths by group, the hand-off views and their checks, the planted faults and the
+mutants.
 
 The RTL is frozen at commit 5d56949. The outline at freeze is a die of 559.872 x 114.480 um
 (64,094 um2) around a core of 555.552 x 110.160 um, at 52.0% starting utilization, 5:1, long axis
@@ -63,7 +65,7 @@ east-west.
 | layers M1 to M7 only | no M8, M9, V7, V8 | no shape above M7 in the GDS; router violations 0 | `make signoff`, route 11 |
 | static IR drop per rail | 3% | `signoff` at TT: 2.38% VDD, 2.40% VSS; own check on VSS: 2.43% at TT and 2.91% (18.32 mV) at SS on SS power (estimates) | `make signoff`, route 11; SS power of commit 650cf05 |
 | own IR target at SS | 2.7% (17.0 mV) | 14.67 mV (2.33%) on VSS on the routed layout of run route 18 after its first repair round, with the activity of route 11's sign-off run; not yet on a signed-off layout | own check-ir at SS by hand, run route 18, commit b2eaaaa |
-| clock tree targets | 560 ps insertion, 70 ps spread at SS; 370 and 45 ps at FF | 508.4 and 67.5 ps at SS, 317.0 and 41.9 ps at FF, routed and extracted after the first repair round; not yet on a signed-off layout (route 11: 614.8 and 65.6 ps at SS) | own check-clock on run route 18, commit b2eaaaa |
+| clock tree targets | 560 ps insertion, 70 ps spread at SS; 370 and 45 ps at FF | 508.4 and 67.5 ps at SS, 317.0 and 41.9 ps at FF on the final database of run route 18, whose sign-off failed one item (route 11: 614.8 and 65.6 ps at SS) | own check-clock, run route 18, commit b2eaaaa |
 | DRC and LVS | no class beyond a stock block's | DRC passes, LVS passes | `make signoff`, route 11 |
 | placed cells | about 50,000 planned | 35,792 standard cells placed, 39,757 after the tree and repair; the specification corrects the planned size to this | route 11 |
 
