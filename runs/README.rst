@@ -264,7 +264,7 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - +8.0 (FF, both modes)
      - 0
      - 0 after the repair stage
-     - 32,927
+     - 6,090
      - Route 15: the repair stage on a routed trial layout
    * - route 16
      - RTL 5d56949 (frozen), clean clone of 6a31503 (feed stubs), stages 1 to 2 of route 13
@@ -274,7 +274,7 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - -5.4 (FF, global route)
      - 0
      - 1
-     - 32,960 (global route)
+     - 6,123 (global route)
      - Route 16: the feed stubs with the tree builder's trunk
    * - route 17
      - RTL 5d56949 (frozen), clean clone of e5cc2f8 (clock spine), stages 1 to 6 of route 16, moved to f762e13 before the repair stage
@@ -284,7 +284,7 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - -6.6 (FF, routed, before repair)
      - 0
      - 0 before repair
-     - 32,936 (global route)
+     - 6,099 (global route)
      - Route 17: the clock spine through detailed routing
    * - route 18
      - RTL 5d56949 (frozen), clean clone of b2eaaaa, stages 1 to 9 of route 17
@@ -294,5 +294,5 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - +7.3 (FF, both modes)
      - 0
      - 0
-     - 5,888.7 (cells, sign-off)
+     - 6,120
      - Route 18: the present flow through the repair stage
