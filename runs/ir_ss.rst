@@ -154,7 +154,9 @@ tile (um)   current mA  VDD mV      VSS mV
 ==========  ==========  ==========  ==========
 
 The routed layout reads within 0.07 mV of the stub trial on the route 11 layout (14.60 mV), 2.3 mV
-inside the target.
+inside the target. On the final database of run route 18, with the activity of its own sign-off run,
+``make check-ir`` read the same 14.67 mV (2.33%) at SS and 13.58 mV (1.94%) at TT, and sign-off's
+``ir`` read 1.92% at TT.
 
 Not run or checked
 ------------------
@@ -163,7 +165,6 @@ The trials kept route 11's signal routing out of the picture, so the trial grid 
 routing or DRC there. The first routed run of the changed flow (run route 12) routed with no violation,
 but detailed routing took 90 minutes against 39 in run route 11, and runs route 13 and route 14 did not
 finish it within the session (Sheema-RST run records, Clock tree: where the insertion delay goes). The
-routed layout of run route 18 was read with the activity of another run's netlist, before its second
-repair round, and no run of the present flow has reached a final database, so sign-off's ``ir`` and
-the check at TT have not been run on the stubs. No SS power analysis of the macros exists, and their
+final database of run route 18 passed sign-off's ``ir``, but its sign-off as a whole failed one item
+of another check, so no signed-off layout has the stubs yet. No SS power analysis of the macros exists, and their
 current is the same at both corners in this check.

@@ -57,8 +57,11 @@ placed cells                          39,757            40,113
 ====================================  ================  ================
 
 Every own check passed: check-clock at SS and FF in both modes, four-state (4 runs), scan shift
-through 9 chains and 6,291 flops, SLVT, GDS layers (no shape above M7), the floorplan (563 checks)
-and the views check.
+through 9 chains and 6,291 flops, SLVT, GDS layers (no shape above M7), the floorplan (563 checks),
+the views check, and the IR check with this run's own sign-off activity::
+
+   check_ir: PASS at TT, worst 13.58 mV (1.94%) on VSS, limit 21.0 mV
+   check_ir: PASS at SS, worst 14.67 mV (2.33%) on VSS, limit 17.0 mV
 
 The one failure is the port buffer item. The ``scan_en`` port net drives two buffers and the SE pin
 of ``lookup.stage9_key[14]`` directly, from the placement stage on. Run route 11 had two SE pins on

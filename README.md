@@ -64,7 +64,7 @@ east-west.
 | pin edges, macro order and orientation | as planned | 561 checks pass | `make signoff`, route 11 |
 | layers M1 to M7 only | no M8, M9, V7, V8 | no shape above M7 in the GDS; router violations 0 | `make signoff`, route 11 |
 | static IR drop per rail | 3% | `signoff` at TT: 2.38% VDD, 2.40% VSS; own check on VSS: 2.43% at TT and 2.91% (18.32 mV) at SS on SS power (estimates) | `make signoff`, route 11; SS power of commit 650cf05 |
-| own IR target at SS | 2.7% (17.0 mV) | 14.67 mV (2.33%) on VSS on the routed layout of run route 18 after its first repair round, with the activity of route 11's sign-off run; not yet on a signed-off layout | own check-ir at SS by hand, run route 18, commit b2eaaaa |
+| own IR target at SS | 2.7% (17.0 mV) | 14.67 mV (2.33%) on VSS, SS power, on the final database of run route 18, whose sign-off failed one item (route 11: 18.32 mV) | own check-ir, run route 18, commit b2eaaaa |
 | clock tree targets | 560 ps insertion, 70 ps spread at SS; 370 and 45 ps at FF | 508.4 and 67.5 ps at SS, 317.0 and 41.9 ps at FF on the final database of run route 18, whose sign-off failed one item (route 11: 614.8 and 65.6 ps at SS) | own check-clock, run route 18, commit b2eaaaa |
 | DRC and LVS | no class beyond a stock block's | DRC passes, LVS passes | `make signoff`, route 11 |
 | placed cells | about 50,000 planned | 35,792 standard cells placed, 39,757 after the tree and repair; the specification corrects the planned size to this | route 11 |
