@@ -616,6 +616,7 @@ report_worst_slack -min -digits 1
 # The margin covers the 53 ps that run route 6 lost from this estimate to global routing.
 repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 5
+keep_ports_on_buffers
 
 # detailed placement
 detailed_placement

@@ -139,6 +139,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 5.0} {
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 8.0} {
   repair_timing -hold -setup_margin 5 -hold_margin 8
 }
+keep_ports_on_buffers
 set places_repaired [cell_places $block]
 set geometry_changed [expr {$places_repaired ne $places_before || [net_pins $block $places_repaired] ne $pins_before}]
 puts "repair changed the layout: $geometry_changed"

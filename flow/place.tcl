@@ -35,6 +35,7 @@ if {$::env(PLACE_STEP) eq "global"} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   estimate_parasitics -placement
   repair_design
+  keep_ports_on_buffers
   global_connect
 
   write_db $::env(OUT_ODB)
@@ -95,6 +96,7 @@ close $summary
 
 # timing repair
 repair_timing -setup -setup_margin 0
+keep_ports_on_buffers
 
 # detailed placement
 detailed_placement

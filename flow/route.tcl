@@ -47,6 +47,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # routed extraction: 35 ps of setup and 11 ps of hold.
   repair_timing -setup -setup_margin 30
   repair_timing -hold -hold_margin 12
+  keep_ports_on_buffers
   detailed_placement
   check_placement -verbose
   global_connect

@@ -66,3 +66,54 @@ foreach tag $vt_tags {
     lappend fill_cells ${cell}_ASAP7_75t_$tag
   }
 }
+
+# input ports on buffers only
+# A repair can rebuffer a port's net and leave some of its loads on the port itself (scan_en in run route 18).
+# Each such load is moved behind the nearest buffer on the same net, so every port still meets one buffer.
+proc keep_ports_on_buffers {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+      continue
+    }
+    set buffers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$loads ne {} && $buffers eq {}} {
+      error "port [$bterm getName] drives logic and no buffer"
+    }
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      set nearest {}
+      foreach buffer $buffers {
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+        if {$nearest eq {} || $distance < $best} {
+          set nearest $buffer
+          set best $distance
+        }
+      }
+      foreach buffer_pin [$nearest getITerms] {
+        if {[$buffer_pin isOutputSignal]} {
+          set output [$buffer_pin getNet]
+        }
+      }
+      $iterm disconnect
+      $iterm connect $output
+      puts "port [$bterm getName]: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved to [$output getName]"
+    }
+  }
+}
