@@ -4,7 +4,7 @@ cts: $(PNR_DIR)/7_cts.odb
 
 route: $(PNR_DIR)/9_route.odb
 
-eco: $(PNR_DIR)/9_eco_2.odb
+eco: $(PNR_DIR)/9_eco_3.odb
 
 final: $(PNR_DIR)/10_final.gds
 
@@ -32,7 +32,15 @@ $(PNR_DIR)/9_eco_2.odb: $(PNR_DIR)/9_eco.odb flow/eco.tcl flow/eco_route.tcl $(S
 	$(call run_stage,IN_ODB=$< OUT_ODB=$@ REPORT_DIR=$(PNR_REPORTS)/eco_2 SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
 	  ROUTE_DRC=$(PNR_REPORTS)/eco_drc.rpt $(OPENROAD) -no_splash -exit flow/eco.tcl,9_eco_2)
 
-$(PNR_DIR)/10_final.odb $(PNR_DIR)/10_final.gds &: $(PNR_DIR)/9_eco_2.odb flow/finish.tcl $(PLATFORM_FILES)
+# A third round repairs what the second one's new nets did once routed and extracted. In run route 19 a slew
+# buffer of the second round took load off engine.tap_l1_row[216], and its path to engine.row_l1[216] read
+# +5.0 ps of hold at FF after extraction against at least +8.06 ps in the round's own estimate. Where the second
+# round leaves nothing to repair, this one changes nothing and keeps the routing.
+$(PNR_DIR)/9_eco_3.odb: $(PNR_DIR)/9_eco_2.odb flow/eco.tcl flow/eco_route.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$(call run_stage,IN_ODB=$< OUT_ODB=$@ REPORT_DIR=$(PNR_REPORTS)/eco_3 SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+	  ROUTE_DRC=$(PNR_REPORTS)/eco_2/eco_drc.rpt $(OPENROAD) -no_splash -exit flow/eco.tcl,9_eco_3)
+
+$(PNR_DIR)/10_final.odb $(PNR_DIR)/10_final.gds &: $(PNR_DIR)/9_eco_3.odb flow/finish.tcl $(PLATFORM_FILES)
 	$(call run_stage,IN_ODB=$< OUT_ODB=$(PNR_DIR)/10_final.odb OUT_DEF=$(PNR_DIR)/10_final.def \
 	  OUT_GDS=$(PNR_DIR)/10_final.gds OUT_SPEF=$(PNR_DIR)/10_final.spef REPORT_DIR=$(PNR_REPORTS) \
 	  SDC_FILE=$(SDC_FUNC) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/finish.tcl,10_final)
