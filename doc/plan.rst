@@ -730,10 +730,10 @@ Cycle budgets
 
 The budgets were planned with the macro clocks 40 ps ahead of the flops that drive the macros (see
 Clock distribution). As the setup check sees them at SS on the signed-off layout, the leads run from
-16 to 100 ps, so the budgets below take the lead of each level (run route 11, ``make paths``,
-Sheema-RST run records, Paths of run route 11 by group). The macro figures are the typical view with the 10% derate, which the
-SDC applies to delays only, so the macros' setup and hold checks are 50 ps. The last column is the
-worst setup slack at SS in ``func`` in run route 11.
+40 to 100 ps, so the budgets below take the lead of each level (run route 20, ``make paths``,
+Sheema-RST run records, Paths of run route 20 by group). The macro figures are the typical view with
+the 10% derate, which the SDC applies to delays only, so the macros' setup and hold checks are 50 ps.
+The last column is the worst setup slack at SS in ``func`` in run route 20.
 
 .. list-table::
    :header-rows: 1
@@ -742,38 +742,39 @@ worst setup slack at SS in ``func`` in run route 11.
    * - path
      - budget
      - left for logic and wire
-     - worst slack, run route 11
+     - worst slack, run route 20
    * - row register to next macro input
      - 909 - lead - 27 - 50 (setup)
-     - 732 to 816 ps
-     - +6.6 ps (root to L1)
+     - 732 to 792 ps
+     - +11.6 ps (request register to L1)
    * - row register to flop, and flop to flop
      - 909 - 27
      - 882 ps
-     - +4.7 ps (in the engine)
+     - +12.5 ps (in the engine)
    * - macro output to row register
      - 909 - lead - 27 - 240 (clock to output)
-     - 621 to 689 ps
-     - +218.4 ps (leaf)
+     - 618 to 670 ps
+     - +145.6 ps (leaf)
    * - ``lk_`` input to register, register to ``lk_`` output
      - 909 - 364 (40%) - 27
      - 518 ps
-     - +31.1 ps (``lk_req_valid``)
+     - +68.1 ps (``lk_req_valid``)
    * - ``upd_`` input or output
      - 909 - 455 (50%) - 27
      - 427 ps
-     - +13.7 ps (``upd_req_valid``)
+     - +34.8 ps (``upd_req_valid``)
    * - ``ring_`` input or output
      - 5,000 - 2,250 (45%) - 27
      - 2,723 ps
-     - +2,277.0 ps (``ring_out_ready``)
+     - +2,305.9 ps (``ring_out_ready``)
 
 The lead is that of the capturing clock over the launching one as the setup check sees it, with the
 pessimism removed: into a macro the macro clock's lead over the launching register's, out of a macro
 the row register's lead over the macro's. The table gives it on the worst path into each level's macros
-(setup at SS, run route 11). From the request register the L1 clock leads by the planned 20 ps or
-so, but the root separators sit on gated branches that are clocked 18 ps later, and the tree placed the
-L2, L3 and leaf macro clocks 69 to 100 ps ahead.
+(setup at SS, run route 20). The L1 clock leads the request register by 57 ps, well over the planned
+20 ps. The root separators are clocked 10 ps after the request register, but their gated branches
+share more of the tree with the L1 clock, so 27 ps more pessimism is removed and their lead is 40 ps.
+The tree placed the L2, L3 and leaf macro clocks 85 to 100 ps ahead.
 
 .. list-table::
    :header-rows: 1
@@ -785,52 +786,58 @@ L2, L3 and leaf macro clocks 69 to 100 ps ahead.
      - worst slack
    * - L1
      - request register
-     - 16 ps
-     - 816 ps
-     - +9.6 ps
+     - 57 ps
+     - 775 ps
+     - +11.6 ps
    * - L1
      - root separators
-     - 45 ps
-     - 787 ps
-     - +6.6 ps
+     - 40 ps
+     - 792 ps
+     - +17.4 ps
+   * - L2
+     - key register of the L1 stage
+     - 98 ps
+     - 734 ps
+     - +12.8 ps
    * - L2
      - L1 row register
-     - 88 ps
-     - 744 ps
-     - +19.5 ps
-   * - L3
-     - L3 address register
-     - 69 ps
-     - 764 ps
-     - +452.0 ps
-   * - leaf
-     - leaf pointer register
      - 100 ps
      - 732 ps
-     - +199.4 ps
+     - +27.3 ps
+   * - L3
+     - L3 address register
+     - 100 ps
+     - 732 ps
+     - +415.1 ps
+   * - leaf
+     - leaf pointer register
+     - 85 ps
+     - 747 ps
+     - +225.1 ps
 
 Into a macro, the budget covers the clock to output of the row register, the compare of all separators
 in parallel, the child select and the address mux into L1 and L2. The L2 compare ends in the L3 address
-register within the 882 ps, less the clock to output and setup of the flops, at +24.5 ps, and the
-following cycle carries the address to the L3 macros with 452 ps to spare. The L3 compare ends in the
-leaf pointer register at +20.6 ps, and the leaf check in the result register at +49.0 ps.
+register within the 882 ps, less the clock to output and setup of the flops, at +22.2 ps, and the
+following cycle carries the address to the L3 macros with 415 ps to spare. The L3 compare ends in the
+leaf pointer register at +35.8 ps, and the leaf check in the result register at +52.6 ps.
 
 Out of a macro, the budget covers the transport of the read data and the bank mux, less the setup of
-the row register. The L2 and L3 macro clocks lead their row registers by 47 and 30 ps, and the L1 and
-leaf macro clocks lag theirs by 21 and 7 ps. The leaf group is the tightest, at +218.4 ps.
+the row register. The L2 and L3 macro clocks lead their row registers by 28 and 22 ps, and the L1 and
+leaf macro clocks lag theirs by 24 and 17 ps. The leaf group is the tightest, at +145.6 ps.
 
 The root compares run from the request register, in the cycle after the handshake (see Lookup
 pipeline). The ``lk_`` input budget carries the handshake into the ``lk_req_ready`` register
-(+31.1 ps) and ``lk_rsp_ready`` into the queue head (+34.0 ps). An input delay counts from the mean
-register clock at its late arrival (591 ps at SS), and the capturing register's clock is taken early
-(508 ps at the ``lk_req_ready`` register) with no pessimism removed, which takes 69 to 83 ps from the
+(+68.1 ps) and ``lk_rsp_ready`` into the queue head (+37.3 ps). An input delay counts from the mean
+register clock at its late arrival (482 ps at SS), and the capturing register's clock is taken early
+(412 ps at the ``lk_req_ready`` register) with no pessimism removed, which takes 42 to 78 ps from the
 ``lk_`` and ``upd_`` input budgets. The tightest port path is ``upd_req_valid`` into the engine's
-command register, at +13.7 ps.
+command register, at +34.8 ps. Sign-off chooses the mean register on the extracted clock (477 ps at
+SS), which puts the setup slack of every core input 4.8 ps above these figures.
 
-The root compare into the L1 address is no longer the tightest path of the block. In run route 11 a
-path inside the update engine (``engine.pass`` to ``engine.held_sep``) has the worst setup slack,
-+4.7 ps, ahead of the root compare (+6.6 ps) and the engine's enables of the root separator clock
-gates (+7.1 ps).
+In run route 20 the worst setup path of the block is the update engine's enable of a root separator
+clock gate, at +10.7 ps, since the gate's clock leads the engine register's by 156 ps. The root
+compare into the L1 address follows at +11.6 ps, then a path inside the engine (``engine.cmd_limit``
+to ``acc_key``) at +12.5 ps and the key register of the L1 stage into the L2 address at +12.8 ps.
 
 Clock distribution
 ==================
