@@ -758,15 +758,15 @@ The last column is the worst setup slack at SS in ``func`` in run route 20.
    * - ``lk_`` input to register, register to ``lk_`` output
      - 909 - 364 (40%) - 27
      - 518 ps
-     - +68.1 ps (``lk_req_valid``)
+     - +42.1 ps (``lk_rsp_ready``)
    * - ``upd_`` input or output
      - 909 - 455 (50%) - 27
      - 427 ps
-     - +34.8 ps (``upd_req_valid``)
+     - +39.6 ps (``upd_req_valid``)
    * - ``ring_`` input or output
      - 5,000 - 2,250 (45%) - 27
      - 2,723 ps
-     - +2,305.9 ps (``ring_out_ready``)
+     - +2,305.8 ps (``ring_out_ready``)
 
 The lead is that of the capturing clock over the launching one as the setup check sees it, with the
 pessimism removed: into a macro the macro clock's lead over the launching register's, out of a macro
@@ -827,12 +827,11 @@ leaf macro clocks lag theirs by 24 and 17 ps. The leaf group is the tightest, at
 
 The root compares run from the request register, in the cycle after the handshake (see Lookup
 pipeline). The ``lk_`` input budget carries the handshake into the ``lk_req_ready`` register
-(+68.1 ps) and ``lk_rsp_ready`` into the queue head (+37.3 ps). An input delay counts from the mean
-register clock at its late arrival (482 ps at SS), and the capturing register's clock is taken early
-(412 ps at the ``lk_req_ready`` register) with no pessimism removed, which takes 42 to 78 ps from the
+(+72.9 ps) and ``lk_rsp_ready`` into the queue head (+42.1 ps). An input delay counts from the mean
+register clock at its late arrival (477 ps at SS), and the capturing register's clock is taken early
+(412 ps at the ``lk_req_ready`` register) with no pessimism removed, which takes 37 to 73 ps from the
 ``lk_`` and ``upd_`` input budgets. The tightest port path is ``upd_req_valid`` into the engine's
-command register, at +34.8 ps. Sign-off chooses the mean register on the extracted clock (477 ps at
-SS), which puts the setup slack of every core input 4.8 ps above these figures.
+command register, at +39.6 ps.
 
 In run route 20 the worst setup path of the block is the update engine's enable of a root separator
 clock gate, at +10.7 ps, since the gate's clock leads the engine register's by 156 ps. The root

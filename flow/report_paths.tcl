@@ -251,10 +251,12 @@ read_db $::env(IN_ODB)
 foreach lib [concat [dict get $cell_libs [dict get {slow SS fast FF} $corner]] $macro_libs] {
   read_liberty $lib
 }
+# The SPEF goes in ahead of the SDC, because the port budgets take their reference register from the clock
+# arrivals at the time the SDC is read, and sign-off reads them on the extracted clock.
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 
 # names
 set candidates [dict create]

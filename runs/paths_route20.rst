@@ -1,63 +1,41 @@
 Paths of run route 20 by group
 ==============================
 
-``make paths`` (commit 51ded03) was run on the signed-off layout of run route 20, the
-``10_final.odb`` and ``10_final.spef`` that the flow at commit 14534a1 wrote, with the third round
-of the repair stage. The database was read where that run left it, and the reports went to the
-worktree's own build folder::
+``make paths`` was run on the signed-off layout of run route 20, the ``10_final.odb`` and
+``10_final.spef`` of the flow at commit 14534a1 with the third round of the repair stage, read where
+that run left them::
 
-   make paths PATHS_ODB=/var/cache/sheema_rst/r19c_build/pnr/10_final.odb \
-     PATHS_SPEF=/var/cache/sheema_rst/r19c_build/pnr/10_final.spef PATHS_REPORTS=build/paths_route20
+   make paths PATHS_ODB=.../r19c_build/pnr/10_final.odb \
+     PATHS_SPEF=.../r19c_build/pnr/10_final.spef PATHS_REPORTS=build/paths_route20
 
-The four scene sessions and the merge took 63 s. The script and its 37 groups are unchanged from
-Paths of run route 11 by group, section Groups, and every term matched.
+The four scene sessions and the merge took about a minute. The 37 groups are unchanged from Paths of
+run route 11 by group, section Groups, and every term matched.
 
 Agreement with the flow and sign-off
 ------------------------------------
 
-The table gives setup +10.7 ps at SS and hold +8.1 ps at FF in ``func``, and +1,396.5 ps and +8.1 ps
-in ``shift``. These are the final figures of the repair stage's third round (``eco_timing.txt``) in
-all four scenes. Sign-off gave setup +10.65 ps at SS on the same path (``acc_root_pos[5]`` into the
-enable of ``lookup.root.key_gates[9].gate.gate``), so the setup agrees. Sign-off's hold at FF,
-+7.32 ps from ``upd_req_data[74]`` into ``engine.cmd_remote_base[10]``, does not. The table has that
-path at +13.0 ps (row upd_req_in), and its worst hold is ``engine.tap_l1_row[49]`` into
-``engine.row_l1[49]`` at +8.1 ps, a path in no group.
+The table gives setup +10.7 ps at SS and hold +7.3 ps at FF in ``func``, and +1,396.5 ps and +7.3 ps
+in ``shift``, as sign-off did (setup +10.65 ps from ``acc_root_pos[5]`` into the enable of
+``lookup.root.key_gates[9].gate.gate``, hold +7.32 ps from ``upd_req_data[74]`` into
+``engine.cmd_remote_base[10]``, row upd_req_in).
 
-The two reports of the port path differ only where the input delay starts. The data path takes
-76.3 ps in both and the capturing register is clocked at 314.9 ps in both, but the input delay
-counts from the clock of the port reference register, which the SDC chooses by ``at_mean_arrival``
-when it is read. ``flow/report_paths.tcl`` reads the SDC before the SPEF, so the choice is made on
-the clock without extracted wires and falls on ``engine.leaf_addr[2]``, clocked at 264.6 ps at FF
-once the SPEF is in. The table's path begins::
-
-                        0.0    0.0   clock clk (rise edge)
-                      264.6  264.6   clock network delay (propagated)
-                        0.0  264.6 v input external delay
-                             340.9   data arrival time
-                              13.0   slack (MET)
-
-Sign-off chooses ``lk_rsp_addr[12]``, clocked at 258.9 ps (times in ns)::
-
-                    0.0095    0.0007    0.2589 ^ lk_rsp_addr[12]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
-                              0.0000    0.2589 v input external delay
-                                        0.3352   data arrival time
-                                        0.0073   slack (MET)
-
-The repair stage, which chooses over all four scenes in one session, starts the same path at
-259.7 ps and reads +8.1 ps, level with the internal path. One OpenROAD session with the SPEF read
-ahead of the SDC chooses ``lk_rsp_addr[12]`` at FF and ``lookup.root.key_gates[18].separator[18]``
-at SS (477.1 ps against 481.9 ps), which are sign-off's registers in both corners. A copy of the
-script with that order, run on the same files in the build folder, gives +7.3 ps as the design's
-hold at FF in both modes and moves only the rows with ports.
+The first run of the report (commit 51ded03) read hold +8.1 ps at FF. Its script read the SDC ahead of
+the SPEF, and the port budgets take their reference register from the clock arrivals at the time the
+SDC is read. On the clock without extracted wires the choice fell on ``engine.leaf_addr[2]``, clocked
+at 264.6 ps at FF once the SPEF was in, where sign-off chooses ``lk_rsp_addr[12]`` at 258.9 ps. The
+same port path then read +13.0 ps against sign-off's +7.32 ps, and every port row was off by about
+5 ps (4.8 ps at SS, 5.7 ps at FF). The script now reads the SPEF first. Rerun on the same files, it
+chooses sign-off's registers at both corners (``lookup.root.key_gates[18].separator[18]`` at 477.1 ps
+at SS, ``lk_rsp_addr[12]`` at FF), and only the rows with ports moved:
 
 .. list-table::
    :header-rows: 1
 
    * - row
-     - setup SS func, table (ps)
-     - setup SS func, sign-off reference (ps)
-     - hold FF func, table (ps)
-     - hold FF func, sign-off reference (ps)
+     - setup SS func, before (ps)
+     - setup SS func, now (ps)
+     - hold FF func, before (ps)
+     - hold FF func, now (ps)
    * - design
      - +10.7
      - +10.7
@@ -84,12 +62,12 @@ hold at FF in both modes and moves only the rows with ports.
      - +20.0
      - +14.3
 
-The core outputs move the other way, 4.8 ps lower at SS and 5.7 to 5.8 ps higher at FF. The scan
-ports and the ``rst_n`` bound move by 4.8 to 4.9 ps at SS, and the ring ports by 0.1 ps at most.
-The table below is that of ``make paths`` as run, so its port rows carry the unextracted choice
-until the script reads the SPEF first.
+The core outputs moved the other way, 4.8 ps lower at SS and 5.7 to 5.8 ps higher at FF, the scan
+ports and the ``rst_n`` bound by 4.8 to 4.9 ps at SS, and the ring ports by 0.1 ps at most. The
+repair stage, which chooses over all four scenes in one session, starts the same port path at
+259.7 ps and read +8.1 ps.
 
-A SPEF that is not there still stops all four sessions before anything is read, and make exits 2
+A SPEF that is not there stops all four sessions before anything is read, and make exits 2
 (``make paths`` with ``PATHS_SPEF=.../pnr/10_final_missing.spef``)::
 
    report_paths: FAIL /var/cache/sheema_rst/r19c_build/pnr/10_final_missing.spef not found
@@ -112,10 +90,10 @@ is ``paths.rst`` as the merge step of ``flow/report_paths.tcl`` wrote it.
      - worst paths, start to end
    * - design
      - +10.7
-     - +8.1
+     - +7.3
      - +1396.5
-     - +8.1
-     - setup func: ``acc_root_pos[5]$_SDFFCE_PN0P_`` to ``lookup.root.key_gates[9].gate.gate/ENA`` (lead 156.0), in engine_root; hold func: ``engine.tap_l1_row[49]$_DFF_P_`` to ``engine.row_l1[49]$_DFFE_PP_/D`` (lead -58.6), in no group; setup shift: ``rst_n`` to ``lk_rsp_valid`` (lead 0.0), in lk_rsp_out, resets_in; hold shift: ``engine.tap_l1_row[49]$_DFF_P_`` to ``engine.row_l1[49]$_DFFE_PP_/D`` (lead -58.6), in no group
+     - +7.3
+     - setup func: ``acc_root_pos[5]$_SDFFCE_PN0P_`` to ``lookup.root.key_gates[9].gate.gate/ENA`` (lead 156.0), in engine_root; hold func: ``upd_req_data[74]`` to ``engine.cmd_remote_base[10]$_DFFE_PP_/D`` (lead -56.0), in upd_req_in; setup shift: ``rst_n`` to ``lk_rsp_valid`` (lead 0.0), in lk_rsp_out, resets_in; hold shift: ``upd_req_data[74]`` to ``engine.cmd_remote_base[10]$_DFFE_PP_/D`` (lead -56.0), in upd_req_in
    * - root
      - +11.6
      - +40.1
@@ -225,101 +203,101 @@ is ``paths.rst`` as the merge step of ``flow/report_paths.tcl`` wrote it.
      - +59.9
      - setup func: ``acc_wdata[108]$_SDFFCE_PN0P_`` to ``lookup.leaf_ram_11.macro/wd_in[108]`` (lead 121.1); hold func: ``acc_wdata[6]$_DFFE_PP_`` to ``lookup.leaf_ram_0.macro/wd_in[6]`` (lead 13.3); setup shift: ``acc_wdata[108]$_SDFFCE_PN0P_`` to ``lookup.leaf_ram_11.macro/wd_in[108]`` (lead 121.1); hold shift: ``acc_wdata[6]$_DFFE_PP_`` to ``lookup.leaf_ram_0.macro/wd_in[6]`` (lead 13.3)
    * - queue
-     - +195.0
-     - +36.9
-     - +5649.6
-     - +36.9
-     - setup func: ``lookup.head_valid$_SDFFE_PP0P_`` to ``lk_rsp_valid`` (lead -27.8); hold func: ``lk_rsp_node[8]$_DFFE_PP_`` to ``lk_rsp_node[8]`` (lead -11.8); setup shift: ``lookup.head_valid$_SDFFE_PP0P_`` to ``lk_rsp_valid`` (lead -27.8); hold shift: ``lk_rsp_node[8]$_DFFE_PP_`` to ``lk_rsp_node[8]`` (lead -11.8)
+     - +190.2
+     - +42.7
+     - +5644.8
+     - +42.7
+     - setup func: ``lookup.head_valid$_SDFFE_PP0P_`` to ``lk_rsp_valid`` (lead -23.0); hold func: ``lk_rsp_node[8]$_DFFE_PP_`` to ``lk_rsp_node[8]`` (lead -6.1); setup shift: ``lookup.head_valid$_SDFFE_PP0P_`` to ``lk_rsp_valid`` (lead -23.0); hold shift: ``lk_rsp_node[8]$_DFFE_PP_`` to ``lk_rsp_node[8]`` (lead -6.1)
    * - lk_req_in
-     - +68.1
-     - +18.8
-     - +5522.7
-     - +18.8
-     - setup func: ``lk_req_valid`` to ``lookup.ready_q$_SDFF_PP0_/D`` (lead 69.5); hold func: ``lk_req_addr[29]`` to ``lookup.root.key[13]$_DFF_P_/D`` (lead -23.0); setup shift: ``lk_req_valid`` to ``lookup.ready_q$_SDFF_PP0_/D`` (lead 69.5); hold shift: ``lk_req_addr[29]`` to ``lookup.root.key[13]$_DFF_P_/D`` (lead -23.0)
+     - +72.9
+     - +13.1
+     - +5527.5
+     - +13.1
+     - setup func: ``lk_req_valid`` to ``lookup.ready_q$_SDFF_PP0_/D`` (lead 64.7); hold func: ``lk_req_addr[29]`` to ``lookup.root.key[13]$_DFF_P_/D`` (lead -28.7); setup shift: ``lk_req_valid`` to ``lookup.ready_q$_SDFF_PP0_/D`` (lead 64.7); hold shift: ``lk_req_addr[29]`` to ``lookup.root.key[13]$_DFF_P_/D`` (lead -28.7)
    * - lk_req_out
-     - +170.5
-     - +146.7
+     - +165.7
+     - +152.5
      - +1429.0
-     - +146.7
-     - setup func: ``lookup.ready_q$_SDFF_PP0_`` to ``lk_req_ready`` (lead -10.6); hold func: ``lookup.ready_q$_SDFF_PP0_`` to ``lk_req_ready`` (lead -3.5); setup shift: ``rst_n`` to ``lk_req_ready`` (lead 0.0); hold shift: ``lookup.ready_q$_SDFF_PP0_`` to ``lk_req_ready`` (lead -3.5)
+     - +152.5
+     - setup func: ``lookup.ready_q$_SDFF_PP0_`` to ``lk_req_ready`` (lead -5.8); hold func: ``lookup.ready_q$_SDFF_PP0_`` to ``lk_req_ready`` (lead 2.2); setup shift: ``rst_n`` to ``lk_req_ready`` (lead 0.0); hold shift: ``lookup.ready_q$_SDFF_PP0_`` to ``lk_req_ready`` (lead 2.2)
    * - lk_rsp_in
-     - +37.3
-     - +16.3
-     - +5491.9
-     - +16.3
-     - setup func: ``lk_rsp_ready`` to ``lk_rsp_addr[40]$_DFFE_PP_/D`` (lead 78.1); hold func: ``lk_rsp_ready`` to ``lookup.lookup_faulted$_SDFF_PP0_/D`` (lead -31.8); setup shift: ``lk_rsp_ready`` to ``lk_rsp_addr[40]$_DFFE_PP_/D`` (lead 78.1); hold shift: ``lk_rsp_ready`` to ``lookup.lookup_faulted$_SDFF_PP0_/D`` (lead -31.8)
+     - +42.1
+     - +10.6
+     - +5496.7
+     - +10.6
+     - setup func: ``lk_rsp_ready`` to ``lk_rsp_addr[40]$_DFFE_PP_/D`` (lead 73.3); hold func: ``lk_rsp_ready`` to ``lookup.lookup_faulted$_SDFF_PP0_/D`` (lead -37.5); setup shift: ``lk_rsp_ready`` to ``lk_rsp_addr[40]$_DFFE_PP_/D`` (lead 73.3); hold shift: ``lk_rsp_ready`` to ``lookup.lookup_faulted$_SDFF_PP0_/D`` (lead -37.5)
    * - lk_rsp_out
-     - +153.4
-     - +36.9
+     - +148.5
+     - +42.7
      - +1396.5
-     - +36.9
-     - setup func: ``core_reset_sync.release_sync.q$_DFF_P_`` to ``lk_rsp_valid`` (lead 7.2); hold func: ``lk_rsp_node[8]$_DFFE_PP_`` to ``lk_rsp_node[8]`` (lead -11.8); setup shift: ``rst_n`` to ``lk_rsp_valid`` (lead 0.0); hold shift: ``lk_rsp_node[8]$_DFFE_PP_`` to ``lk_rsp_node[8]`` (lead -11.8)
+     - +42.7
+     - setup func: ``core_reset_sync.release_sync.q$_DFF_P_`` to ``lk_rsp_valid`` (lead 12.0); hold func: ``lk_rsp_node[8]$_DFFE_PP_`` to ``lk_rsp_node[8]`` (lead -6.1); setup shift: ``rst_n`` to ``lk_rsp_valid`` (lead 0.0); hold shift: ``lk_rsp_node[8]$_DFFE_PP_`` to ``lk_rsp_node[8]`` (lead -6.1)
    * - upd_req_in
-     - +34.8
-     - +13.0
-     - +5580.3
-     - +13.0
-     - setup func: ``upd_req_valid`` to ``engine.cmd_remote_base[22]$_DFFE_PP_/D`` (lead 41.6); hold func: ``upd_req_data[74]`` to ``engine.cmd_remote_base[10]$_DFFE_PP_/D`` (lead -50.3); setup shift: ``upd_req_valid`` to ``engine.cmd_remote_base[22]$_DFFE_PP_/D`` (lead 41.6); hold shift: ``upd_req_data[74]`` to ``engine.cmd_remote_base[10]$_DFFE_PP_/D`` (lead -50.3)
+     - +39.6
+     - +7.3
+     - +5585.1
+     - +7.3
+     - setup func: ``upd_req_valid`` to ``engine.cmd_remote_base[22]$_DFFE_PP_/D`` (lead 36.8); hold func: ``upd_req_data[74]`` to ``engine.cmd_remote_base[10]$_DFFE_PP_/D`` (lead -56.0); setup shift: ``upd_req_valid`` to ``engine.cmd_remote_base[22]$_DFFE_PP_/D`` (lead 36.8); hold shift: ``upd_req_data[74]`` to ``engine.cmd_remote_base[10]$_DFFE_PP_/D`` (lead -56.0)
    * - upd_req_out
-     - +129.7
-     - +91.4
+     - +124.9
+     - +97.1
      - +1463.8
-     - +91.4
-     - setup func: ``core_reset_sync.release_sync.q$_DFF_P_`` to ``upd_req_ready`` (lead 7.2); hold func: ``engine.req_ready$_SDFF_PP0_`` to ``upd_req_ready`` (lead 6.0); setup shift: ``rst_n`` to ``upd_req_ready`` (lead 0.0); hold shift: ``engine.req_ready$_SDFF_PP0_`` to ``upd_req_ready`` (lead 6.0)
+     - +97.1
+     - setup func: ``core_reset_sync.release_sync.q$_DFF_P_`` to ``upd_req_ready`` (lead 12.0); hold func: ``engine.req_ready$_SDFF_PP0_`` to ``upd_req_ready`` (lead 11.7); setup shift: ``rst_n`` to ``upd_req_ready`` (lead 0.0); hold shift: ``engine.req_ready$_SDFF_PP0_`` to ``upd_req_ready`` (lead 11.7)
    * - upd_rsp_in
-     - +145.1
-     - +20.0
-     - +5690.6
-     - +20.0
-     - setup func: ``upd_rsp_ready`` to ``engine.rsp_valid$_SDFFE_PP0P_/D`` (lead 52.1); hold func: ``upd_rsp_ready`` to ``engine.req_ready$_SDFF_PP0_/D`` (lead -43.8); setup shift: ``upd_rsp_ready`` to ``engine.rsp_valid$_SDFFE_PP0P_/D`` (lead 52.1); hold shift: ``upd_rsp_ready`` to ``engine.req_ready$_SDFF_PP0_/D`` (lead -43.8)
+     - +150.0
+     - +14.3
+     - +5695.5
+     - +14.3
+     - setup func: ``upd_rsp_ready`` to ``engine.rsp_valid$_SDFFE_PP0P_/D`` (lead 47.3); hold func: ``upd_rsp_ready`` to ``engine.req_ready$_SDFF_PP0_/D`` (lead -49.5); setup shift: ``upd_rsp_ready`` to ``engine.rsp_valid$_SDFFE_PP0P_/D`` (lead 47.3); hold shift: ``upd_rsp_ready`` to ``engine.req_ready$_SDFF_PP0_/D`` (lead -49.5)
    * - upd_rsp_out
-     - +132.4
-     - +56.6
+     - +127.6
+     - +62.3
      - +1466.5
-     - +56.6
-     - setup func: ``core_reset_sync.release_sync.q$_DFF_P_`` to ``upd_rsp_valid`` (lead 7.2); hold func: ``upd_rsp_tag[10]$_SDFFE_PP0P_`` to ``upd_rsp_tag[10]`` (lead 6.5); setup shift: ``rst_n`` to ``upd_rsp_valid`` (lead 0.0); hold shift: ``upd_rsp_tag[10]$_SDFFE_PP0P_`` to ``upd_rsp_tag[10]`` (lead 6.5)
+     - +62.3
+     - setup func: ``core_reset_sync.release_sync.q$_DFF_P_`` to ``upd_rsp_valid`` (lead 12.0); hold func: ``upd_rsp_tag[10]$_SDFFE_PP0P_`` to ``upd_rsp_tag[10]`` (lead 12.2); setup shift: ``rst_n`` to ``upd_rsp_valid`` (lead 0.0); hold shift: ``upd_rsp_tag[10]$_SDFFE_PP0P_`` to ``upd_rsp_tag[10]`` (lead 12.2)
    * - ring_in_in
-     - +2328.0
+     - +2327.9
      - +13.7
-     - +5578.0
+     - +5577.9
      - +13.7
-     - setup func: ``ring_in_valid`` to ``ring.node.buffer_data[23]$_DFFE_PP_/D`` (lead 14.5); hold func: ``ring_in_data[37]`` to ``ring.node.address[5]$_DFFE_PP_/D`` (lead -9.0); setup shift: ``ring_in_valid`` to ``ring.node.buffer_data[23]$_DFFE_PP_/D`` (lead 14.5); hold shift: ``ring_in_data[37]`` to ``ring.node.address[5]$_DFFE_PP_/D`` (lead -9.0)
+     - setup func: ``ring_in_valid`` to ``ring.node.buffer_data[23]$_DFFE_PP_/D`` (lead 14.6); hold func: ``ring_in_data[37]`` to ``ring.node.address[5]$_DFFE_PP_/D`` (lead -8.9); setup shift: ``ring_in_valid`` to ``ring.node.buffer_data[23]$_DFFE_PP_/D`` (lead 14.6); hold shift: ``ring_in_data[37]`` to ``ring.node.address[5]$_DFFE_PP_/D`` (lead -8.9)
    * - ring_in_out
-     - +2488.8
+     - +2488.9
      - +64.4
      - +1718.4
      - +64.4
-     - setup func: ``ring_reset_sync.release_sync.q$_DFF_P_`` to ``ring_in_ready`` (lead 0.7); hold func: ``ring.node.in_ready_q$_SDFF_PP0_`` to ``ring_in_ready`` (lead 0.3); setup shift: ``ring_rst_n`` to ``ring_in_ready`` (lead 0.0); hold shift: ``ring.node.in_ready_q$_SDFF_PP0_`` to ``ring_in_ready`` (lead 0.3)
+     - setup func: ``ring_reset_sync.release_sync.q$_DFF_P_`` to ``ring_in_ready`` (lead 0.6); hold func: ``ring.node.in_ready_q$_SDFF_PP0_`` to ``ring_in_ready`` (lead 0.2); setup shift: ``ring_rst_n`` to ``ring_in_ready`` (lead 0.0); hold shift: ``ring.node.in_ready_q$_SDFF_PP0_`` to ``ring_in_ready`` (lead 0.2)
    * - ring_out_in
-     - +2305.9
+     - +2305.8
      - +15.4
-     - +5555.9
+     - +5555.8
      - +15.4
-     - setup func: ``ring_out_ready`` to ``ring.node.scratch[31]$_SDFFE_PP0P_/D`` (lead 15.5); hold func: ``ring_out_ready`` to ``ring.node.out_valid_q$_SDFFE_PP0P_/D`` (lead -8.2); setup shift: ``ring_out_ready`` to ``ring.node.scratch[31]$_SDFFE_PP0P_/D`` (lead 15.5); hold shift: ``ring_out_ready`` to ``ring.node.out_valid_q$_SDFFE_PP0P_/D`` (lead -8.2)
+     - setup func: ``ring_out_ready`` to ``ring.node.scratch[31]$_SDFFE_PP0P_/D`` (lead 15.6); hold func: ``ring_out_ready`` to ``ring.node.out_valid_q$_SDFFE_PP0P_/D`` (lead -8.1); setup shift: ``ring_out_ready`` to ``ring.node.scratch[31]$_SDFFE_PP0P_/D`` (lead 15.6); hold shift: ``ring_out_ready`` to ``ring.node.out_valid_q$_SDFFE_PP0P_/D`` (lead -8.1)
    * - ring_out_out
      - +2519.7
-     - +47.9
+     - +47.8
      - +1744.1
-     - +47.9
-     - setup func: ``ring_reset_sync.release_sync.q$_DFF_P_`` to ``ring_out_valid`` (lead 0.7); hold func: ``ring_out_data[8]$_DFFE_PP_`` to ``ring_out_data[8]`` (lead -0.3); setup shift: ``ring_rst_n`` to ``ring_out_valid`` (lead 0.0); hold shift: ``ring_out_data[8]$_DFFE_PP_`` to ``ring_out_data[8]`` (lead -0.3)
+     - +47.8
+     - setup func: ``ring_reset_sync.release_sync.q$_DFF_P_`` to ``ring_out_valid`` (lead 0.6); hold func: ``ring_out_data[8]$_DFFE_PP_`` to ``ring_out_data[8]`` (lead -0.4); setup shift: ``ring_rst_n`` to ``ring_out_valid`` (lead 0.0); hold shift: ``ring_out_data[8]$_DFFE_PP_`` to ``ring_out_data[8]`` (lead -0.4)
    * - scan_in
-     - +246.1
-     - +13.9
-     - +5700.7
-     - +13.9
-     - setup func: ``scan_in[2]`` to ``lookup.root.key_gates[18].separator[27]$_DFFE_PP_/SI`` (lead 62.7); hold func: ``scan_in[8]`` to ``ring.node.buffer_data[3]$_DFFE_PP_/SI`` (lead -8.8); setup shift: ``scan_in[2]`` to ``lookup.root.key_gates[18].separator[27]$_DFFE_PP_/SI`` (lead 62.7); hold shift: ``scan_in[8]`` to ``ring.node.buffer_data[3]$_DFFE_PP_/SI`` (lead -8.8)
+     - +250.9
+     - +14.0
+     - +5705.5
+     - +14.0
+     - setup func: ``scan_in[2]`` to ``lookup.root.key_gates[18].separator[27]$_DFFE_PP_/SI`` (lead 57.9); hold func: ``scan_in[8]`` to ``ring.node.buffer_data[3]$_DFFE_PP_/SI`` (lead -8.7); setup shift: ``scan_in[2]`` to ``lookup.root.key_gates[18].separator[27]$_DFFE_PP_/SI`` (lead 57.9); hold shift: ``scan_in[8]`` to ``ring.node.buffer_data[3]$_DFFE_PP_/SI`` (lead -8.7)
    * - scan_out
-     - +115.8
+     - +110.9
      - +54.2
-     - +5570.4
+     - +5565.5
      - +54.2
-     - setup func: ``lookup.stage0_tag[5]$_DFF_P_`` to ``scan_out[0]`` (lead -6.5); hold func: ``ring_out_data[45]$_DFFE_PP_`` to ``scan_out[8]`` (lead -0.6); setup shift: ``lookup.stage0_tag[5]$_DFF_P_`` to ``scan_out[0]`` (lead -6.5); hold shift: ``ring_out_data[45]$_DFFE_PP_`` to ``scan_out[8]`` (lead -0.6)
+     - setup func: ``lookup.stage0_tag[5]$_DFF_P_`` to ``scan_out[0]`` (lead -1.7); hold func: ``ring_out_data[45]$_DFFE_PP_`` to ``scan_out[8]`` (lead -0.7); setup shift: ``lookup.stage0_tag[5]$_DFF_P_`` to ``scan_out[0]`` (lead -1.7); hold shift: ``ring_out_data[45]$_DFFE_PP_`` to ``scan_out[8]`` (lead -0.7)
    * - resets_in
-     - +607.5
+     - +612.3
      - -
      - +1396.5
      - +21.5
-     - setup func: ``rst_n`` to ``core_reset_sync.release_sync.stage1$_DFF_P_/D``; hold func: none, false path in func.sdc; setup shift: ``rst_n`` to ``lk_rsp_valid`` (lead 0.0); hold shift: ``ring_rst_n`` to ``ring_reset_sync.release_sync.stage1$_DFF_P_/D`` (lead -8.9)
+     - setup func: ``rst_n`` to ``core_reset_sync.release_sync.stage1$_DFF_P_/D``; hold func: none, false path in func.sdc; setup shift: ``rst_n`` to ``lk_rsp_valid`` (lead 0.0); hold shift: ``ring_rst_n`` to ``ring_reset_sync.release_sync.stage1$_DFF_P_/D`` (lead -8.8)
    * - ring_to_core
      - +682.5
      - -
@@ -333,11 +311,11 @@ is ``paths.rst`` as the merge step of ``flow/report_paths.tcl`` wrote it.
      - -
      - setup func: ``ring.core.core_rdata[29]$_SDFFCE_PP0P_`` to ``ring_out_data[29]$_DFFE_PP_/D``; hold func: none, false path between the clocks; setup shift: ``ring.core.core_rdata[29]$_SDFFCE_PP0P_`` to ``ring_out_data[29]$_DFFE_PP_/D``; hold shift: none, false path between the clocks
    * - scan_shift
-     - +115.8
+     - +110.9
      - +8.7
-     - +5570.4
+     - +5565.5
      - +8.7
-     - setup func: ``lookup.stage0_tag[5]$_DFF_P_`` to ``scan_out[0]`` (lead -6.5); hold func: ``lookup.queue.push_data[15]$_DFF_P_`` to ``lookup.queue.entries[169]$_DFF_P_/SI`` (lead -10.5); setup shift: ``lookup.stage0_tag[5]$_DFF_P_`` to ``scan_out[0]`` (lead -6.5); hold shift: ``lookup.queue.push_data[15]$_DFF_P_`` to ``lookup.queue.entries[169]$_DFF_P_/SI`` (lead -10.5)
+     - setup func: ``lookup.stage0_tag[5]$_DFF_P_`` to ``scan_out[0]`` (lead -1.7); hold func: ``lookup.queue.push_data[15]$_DFF_P_`` to ``lookup.queue.entries[169]$_DFF_P_/SI`` (lead -10.5); setup shift: ``lookup.stage0_tag[5]$_DFF_P_`` to ``scan_out[0]`` (lead -1.7); hold shift: ``lookup.queue.push_data[15]$_DFF_P_`` to ``lookup.queue.entries[169]$_DFF_P_/SI`` (lead -10.5)
 
 Since commit a7740f5 the shift SDC holds scan enable at the flops' ``SE`` pins and not at the port,
 so the timer passes the clock through every clock gate in ``shift``. The SRAMs and the gated
@@ -360,8 +338,8 @@ The clock spine of the present flow brings the clock about 100 ps earlier at SS.
 reference register is clocked at 481.9 ps against 591.1 ps, the request register at 484.1 ps
 against 594.4 ps and the L1 macro at 420.9 ps against 504.5 ps, while ``ring_clk`` moved by 4 ps.
 On a path between two core registers the shift cancels, and what moves the slack is the lead. The
-repair stage now sizes setup to 10 ps and has three rounds, the third of which took the worst hold
-at FF from +5.0 to +8.1 ps. Figures are setup at SS and hold at FF in ``func`` unless stated.
+repair stage now sizes setup to 10 ps and has three rounds, the third of which took the worst
+internal hold path at FF from +5.0 to +8.1 ps. Figures are setup at SS and hold at FF in ``func`` unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -382,12 +360,13 @@ at FF from +5.0 to +8.1 ps. Figures are setup at SS and hold at FF in ``func`` u
    * - design
      - hold
      - +5.0
-     - +8.1
-     - the third repair round, ``eco_timing.txt`` of round 3 reads +5.0 ps before and +8.1 ps after
+     - +7.3
+     - the port path ``upd_req_data[74]`` into ``engine.cmd_remote_base[10]``; the third repair round
+       took the internal path ``engine.tap_l1_row[216]`` to ``engine.row_l1[216]`` from +5.0 to +8.1 ps
    * - resets_in
      - setup
      - +467.6
-     - +607.5
+     - +612.3
      - the ``rst_n`` bound ignores the capture clock but its input delay starts at the reference
        register's clock, 109 ps earlier, and the hold buffer chain to the synchronizer is 30 ps shorter
    * - leaf_read
@@ -400,15 +379,15 @@ at FF from +5.0 to +8.1 ps. Figures are setup at SS and hold at FF in ``func`` u
    * - scan_out, scan_shift
      - setup
      - +154.1
-     - +115.8
+     - +110.9
      - the three wire buffers and the port buffer from ``lookup.stage0_tag[5]`` to ``scan_out[0]``
        take 30 ps more, and the register is clocked 6.5 ps ahead of the reference register
        against 14.9 ps
    * - lk_req_in
      - setup
      - +31.1
-     - +68.1
-     - the capture lead falls from 82.7 to 69.5 ps, the input path is 15 ps faster and the
+     - +72.9
+     - the capture lead falls from 82.7 to 64.7 ps, the input path is 15 ps faster and the
        ``lookup.ready_q`` register, now ``SDFHx1_ASAP7_75t_L``, has 8.8 ps less setup
    * - l3_transport
      - setup
@@ -430,8 +409,8 @@ at FF from +5.0 to +8.1 ps. Figures are setup at SS and hold at FF in ``func`` u
    * - upd_req_in
      - setup
      - +13.7
-     - +34.8
-     - the capture lead falls from 69.0 to 41.6 ps, and the path takes 6 ps more
+     - +39.6
+     - the capture lead falls from 69.0 to 36.8 ps, and the path takes 6 ps more
    * - l1
      - hold
      - +88.3
@@ -480,14 +459,14 @@ route 11. Against run route 20, setup at SS in ``func``:
    * - ``lk_`` ports
      - +31.1 ps (``lk_req_valid``), +34.0 ps (``lk_rsp_ready``). Reference clock 591 ps, capture
        508 ps, 69 to 83 ps taken from the input budgets
-     - +68.1 and +37.3 ps. Reference clock 482 ps, capture 412 ps at the ``lk_req_ready``
-       register, 42 to 78 ps taken from the ``lk_`` and ``upd_`` input budgets
+     - +72.9 and +42.1 ps. Reference clock 477 ps, capture 412 ps at the ``lk_req_ready``
+       register, 37 to 73 ps taken from the ``lk_`` and ``upd_`` input budgets
    * - ``upd_`` ports
      - +13.7 ps (``upd_req_valid``), the tightest port path
-     - +34.8 ps, still the tightest
+     - +39.6 ps, still the tightest
    * - ``ring_`` ports
      - +2,277.0 ps (``ring_out_ready``)
-     - +2,305.9 ps
+     - +2,305.8 ps
    * - worst setup path of the block
      - in the engine, +4.7 ps, ahead of the root compare (+6.6 ps) and the enables of the root
        separator clock gates (+7.1 ps)
@@ -503,8 +482,6 @@ commit as this record.
 Not run or checked
 ------------------
 
-The port rows of the table rest on a reference register that the script chooses before the SPEF
-is read. The fix is to read the SPEF ahead of the SDC in ``flow/report_paths.tcl``, which was
-not made here. The script's reason for no path in the four read rows in ``shift`` is out of date
+The script's reason for no path in the four read rows in ``shift`` is out of date
 and was not changed either. Only SS and FF were reported, and the TT corner that sign-off also
 times was not. The endpoints without a check in the engine rows were counted but not traced.
