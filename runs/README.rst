@@ -296,3 +296,23 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - 0
      - 6,120
      - Route 18: the present flow through the repair stage
+   * - route 19
+     - RTL 5d56949 (frozen), clean clone of 3adb772 (port nets on buffers), ``make signoff`` from synthesis
+     - GDS, extracted, two repair rounds; ``signoff`` FAIL only on the stale pending row of the port buffer item
+     - +10.7
+     - 0
+     - +5.0 (FF, both modes)
+     - 0
+     - 0
+     - 6,120
+     - Route 19: port buffers kept through repair
+   * - route 20
+     - RTL 5d56949 (frozen), clone of 14534a1 (third repair round of dfcbea9), stages 1 to the second repair round of route 19
+     - GDS, extracted; ``signoff`` PASS (29 checks), 10 of 10 own steps of ``make signoff`` pass; release run PASS (30 checks)
+     - +10.7
+     - 0
+     - +7.3 (FF, both modes)
+     - 0
+     - 0
+     - 6,120
+     - Route 20: signed-off layout of release 1.0
