@@ -850,7 +850,7 @@ the margin shown under Cycle budgets. The L1 macro is the exception. Its address
 compare, the longest path of the block, so its clock leads by 20 ps and hold buffers cover its write
 inputs. That lead is taken as the setup check sees it, with the SRAM clock's own branch below its tap
 derated early. Taken in late arrivals alone, a 20 ps lead became 54 ps in the routed setup check (run
-route 6). ``ring_clk`` enters on the south edge and serves the ring node under the ``ring_`` pins.
+route 6), and on the signed-off layout of run route 20 the setup check sees 57 ps (see Cycle budgets). ``ring_clk`` enters on the south edge and serves the ring node under the ``ring_`` pins.
 
 Every register clock gate is placed at the centre of its registers before the tree is built, so that
 the gated branch below it is short and the gate is clocked late. Left where placement put it, at the
@@ -907,8 +907,9 @@ across, the tree came out 58 ps earlier at the tree stage, but once routed it re
 clock no longer travels to the middle and back, and on the placement of run route 16 the latest
 register came 507.7 ps after the pin at SS at the tree stage (45.3 ps of spread), against 609.4 ps with
 the tree builder's trunk. Routed and extracted (run route 18, after the first repair round) it came
-508.4 ps after the pin with 67.5 ps of spread at SS, and 317.0 ps with 41.9 ps at FF, which meets the
-targets at both corners.
+508.4 ps after the pin with 67.5 ps of spread at SS, and 317.0 ps with 41.9 ps at FF. On the signed-off
+layout of run route 20 it comes 509.7 ps after the pin with 65.7 ps of spread at SS, and 316.9 ps with
+41.7 ps at FF, which meets the targets at both corners.
 
 Power grid
 ==========
@@ -1022,8 +1023,9 @@ The placement that first met its target (run place 6, commit 3eead6c) holds 34,7
 after scan replacement, electrical and timing repair, without its 7,879 taps. The planned size is
 corrected to that count, about 35,000 placed cells. After the clock tree, routing and the repair
 after extraction, run route 3 holds 39,297 standard cells. The frozen RTL places 35,773 (run
-route 6), and after its repair stage run route 7 holds 39,722. The signed-off layout of run route 11
-places 35,792 and holds 39,757 after its repair stage.
+route 6), and after its repair stage run route 7 holds 39,722. Run route 11 placed 35,792 and held
+39,757 after its repair stage. The signed-off layout of release 1.0, run route 20, places 35,776 and
+holds 40,119 after the clock tree and the three repair rounds.
 
 Sign-off targets
 ================

@@ -308,7 +308,7 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - Route 19: port buffers kept through repair
    * - route 20
      - RTL 5d56949 (frozen), clone of 14534a1 (third repair round of dfcbea9), stages 1 to the second repair round of route 19
-     - GDS, extracted; ``signoff`` PASS (29 checks), 10 of 10 own steps of ``make signoff`` pass; release run PASS (30 checks)
+     - GDS, extracted; ``signoff`` PASS (29 checks), 10 of 10 steps of ``make signoff`` pass; release run PASS (30 checks)
      - +10.7
      - 0
      - +7.3 (FF, both modes)
