@@ -166,5 +166,7 @@ routing or DRC there. The first routed run of the changed flow (run route 12) ro
 but detailed routing took 90 minutes against 39 in run route 11, and runs route 13 and route 14 did not
 finish it within the session (Sheema-RST run records, Clock tree: where the insertion delay goes). The
 final database of run route 18 passed sign-off's ``ir``, but its sign-off as a whole failed one item
-of another check, so no signed-off layout has the stubs yet. No SS power analysis of the macros exists, and their
+of another check. Run route 20, the signed-off layout of release 1.0, has the stubs, and ``make signoff``
+read 14.67 mV (2.33%) at SS and 13.58 mV (1.94%) at TT there, with sign-off's ``ir`` at 1.92% on VSS
+and 1.71% on VDD at TT. No SS power analysis of the macros exists, and their
 current is the same at both corners in this check.
