@@ -7,10 +7,10 @@ seven-metal stack that a chip places twice. This manual gives what a chip needs 
 reset and test it. The ports and their behaviour are specified in the Sheema-RST interface
 specification and the design in the Sheema-RST specification.
 
-The figures are those of run route 11, the last signed-off layout, and name the report that gives them.
-The flow has changed since (power grid, repair margins, shift constraints), and no layout of the
-changed flow has been signed off yet, so the figures are to be read again from the same reports once
-one is.
+The figures are those of run route 20, the signed-off layout of release 1.0, and each names the report
+that gives it. Run route 20 is the flow of commit dfcbea9. Its stages from synthesis to the second
+repair round came from run route 19, a clean clone of commit 3adb772 with the same inputs, and only
+the third repair round and the final stage ran on the flow of dfcbea9.
 
 Views
 =====
@@ -198,7 +198,7 @@ Insertion delay
 
 The block's registers are clocked late by their tree. For balancing, the chip needs the mean register
 clock arrival after the block's clock pin, because the port budgets are measured from it (see Port
-budgets). Figures of run route 11, in ps after the edge at the pin:
+budgets). Figures of run route 20, in ps after the edge at the pin:
 
 .. list-table::
    :header-rows: 1
@@ -210,19 +210,19 @@ budgets). Figures of run route 11, in ps after the edge at the pin:
      - SRAM clock pins, late arrival
    * - ``clk`` at SS
      - 548.3
-     - 549.1, 585.0, 614.8 (6,155 registers)
-     - 506.9 to 571.9 (19 SRAMs)
+     - 444.0, 477.2, 509.7 (6,155 registers)
+     - 405.7 to 476.7 (19 SRAMs)
    * - ``clk`` at TT
      - 425.9
      - not reported
      - not reported
    * - ``clk`` at FF
      - 357.6
-     - 358.0, 381.0, 411.0
-     - 323.2 to 375.1
+     - 275.2, 296.5, 316.9
+     - 246.8 to 284.4
    * - ``ring_clk`` at SS
      - 90.0
-     - 95.8, 97.6, 100.0 (136 registers)
+     - 92.0, 93.7, 95.2 (136 registers)
      - none
    * - ``ring_clk`` at TT
      - 67.2
@@ -230,7 +230,7 @@ budgets). Figures of run route 11, in ps after the edge at the pin:
      - none
    * - ``ring_clk`` at FF
      - 54.3
-     - 57.1, 58.6, 60.8
+     - 55.2, 56.5, 57.7
      - none
 
 The mean for balancing is ``mean_clock_arrival`` of the sign-off SDC procedures, the mean over the
@@ -242,13 +242,10 @@ which runs at SS and FF only. The SRAM clocks arrive ahead of the registers that
 design. The clock tree paths in the models (``max_clock_tree_path`` of ``clk``) are without derates
 and span all sinks, clock gates included; use the table above for balancing.
 
-The present flow drives the channel taps from a spine of buffers that starts at the ``clk`` pin, and
-its clock comes about 100 ps earlier. On run route 18, after its first repair round and not signed off,
-the registers' late arrivals at SS spanned 440.9 to 508.4 ps (mean 475.2 ps) and at FF 275.1 to
-317.0 ps (mean 295.3 ps). A chip built on a later release must take that release's figures.
+The tree of ``clk`` is a spine of buffers that starts at the ``clk`` pin and drives the channel taps.
 
-In ``shift`` both clocks run at 10 ns (100 MHz), and the tree of ``clk`` reaches 4,008 registers with
-the same tree (late arrival, mean 582.4 ps at SS and 380.0 ps at FF, run route 11,
+In ``shift`` both clocks run at 10 ns (100 MHz). The tree of ``clk`` reaches the same 6,155 registers
+there, with the same late arrivals as in ``func`` (mean 477.2 ps at SS and 296.5 ps at FF, run route 20,
 ``clock_shift_slow.txt`` and ``clock_shift_fast.txt``).
 
 Port budgets
@@ -289,7 +286,7 @@ Inputs are modelled as driven by a ``BUFx4_ASAP7_75t_L`` and outputs as loaded w
 The hold side is zero: every input may change at the clock edge itself (``set_input_delay -min 0``),
 and every output is held until the edge. These budgets are in ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` and are locked in ``signoff/sheema_rst.limits.toml``; sign-off met them at
-every corner in both modes (run route 11).
+every corner in both modes (run route 20).
 
 This manual takes the lookup channel to face the transaction layer of the port, and the update channel
 and the register ring to face the management complex (the ring master); no project document states
@@ -345,7 +342,7 @@ Scan
 ====
 
 The design is full scan with clock gating: 6,291 scan flops in nine chains, stitched by placement
-(``build/pnr/reports/chains.txt``, run route 11).
+(``build/pnr/reports/chains.txt``, run route 20).
 
 .. list-table::
    :header-rows: 1
