@@ -401,43 +401,43 @@ The block's IR analysis feeds each supply only at 22 points on its M7 straps, wh
 package's bump plan: pitch 50 um along the block, in two rows at one quarter and three quarters of the
 core height, the VSS points 25 um east of the VDD points. The chip's grid must connect to the block's
 M7 straps at these points (``build/pnr/feed_points.toml``, repeated in ``signoff/sheema_rst.toml``).
-Each point's current below is that of the sign-off IR solve at TT of run route 11 (0.70 V, the workload
-power of 85.4 mW with the assumed macro power, 122.0 mA per supply), summed by ``flow/feed_currents.py``
+Each point's current below is that of the sign-off IR solve at TT of run route 20 (0.70 V, the workload
+power of 85.5 mW with the assumed macro power, 122.1 mA per supply), summed by ``flow/feed_currents.py``
 from the solver's current files (``build/signoff/sheema_rst/ir/VDD.current.csv`` and
 ``VSS.current.csv``).
 
 The SS currents are those of the own IR check at SS on the same layout (0.63 V, the cell power of the
 same workload window from the SS libraries and the macros at their typical view plus the assumed
-power, 131.5 mA per supply), from its feed point report (``build/signoff_checks/ir/ir_SS_feed_currents.txt``).
+power, 131.7 mA per supply), from its feed point report (``build/signoff_checks/ir/ir_SS_feed_currents.txt``).
 
 ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 VDD x (um)  y (um)      TT (mA)     SS (mA)     VSS x (um)  y (um)      TT (mA)     SS (mA)
 ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-27.536      29.700      3.80        4.02        52.496      29.700      7.53        8.04
-27.536      84.780      4.47        4.71        52.496      84.780      7.16        7.69
-77.456      29.700      7.26        7.82        102.416     29.700      8.55        9.17
-77.456      84.780      7.41        8.03        102.416     84.780      7.79        8.39
-127.376     29.700      8.75        9.43        152.336     29.700      8.67        9.28
-127.376     84.780      9.28        10.01       152.336     84.780      7.77        8.36
-177.296     29.700      7.55        8.09        202.256     29.700      7.75        8.35
-177.296     84.780      7.87        8.45        202.256     84.780      6.85        7.40
-227.216     29.700      6.19        6.74        252.176     29.700      6.43        7.03
-227.216     84.780      6.38        6.96        252.176     84.780      5.75        6.28
-277.136     29.700      5.05        5.38        302.096     29.700      5.18        5.44
-277.136     84.780      5.27        5.62        302.096     84.780      4.67        4.90
-327.056     29.700      4.40        4.69        352.016     29.700      5.01        5.33
-327.056     84.780      4.83        5.11        352.016     84.780      4.56        4.84
-376.976     29.700      4.74        5.02        401.936     29.700      4.44        4.77
-376.976     84.780      4.97        5.28        401.936     84.780      4.10        4.40
-426.896     29.700      3.92        4.28        451.856     29.700      4.04        4.43
-426.896     84.780      4.13        4.50        451.856     84.780      3.65        4.01
-476.816     29.700      3.71        4.10        501.776     29.700      3.64        4.03
-476.816     84.780      3.91        4.31        501.776     84.780      3.29        3.64
-526.736     29.700      3.95        4.38        551.696     29.700      2.72        3.02
-526.736     84.780      4.14        4.58        551.696     84.780      2.45        2.72
+27.536      29.700      3.56        3.75        52.496      29.700      7.53        8.03
+27.536      84.780      4.08        4.28        52.496      84.780      7.21        7.75
+77.456      29.700      7.76        8.37        102.416     29.700      8.42        9.02
+77.456      84.780      7.18        7.78        102.416     84.780      7.88        8.48
+127.376     29.700      9.88        10.62       152.336     29.700      8.76        9.33
+127.376     84.780      8.98        9.67        152.336     84.780      8.01        8.57
+177.296     29.700      8.15        8.54        202.256     29.700      7.57        7.87
+177.296     84.780      7.33        7.69        202.256     84.780      6.93        7.22
+227.216     29.700      6.54        6.04        252.176     29.700      6.47        5.33
+227.216     84.780      6.01        5.55        252.176     84.780      5.90        4.87
+277.136     29.700      5.19        4.61        302.096     29.700      5.00        4.95
+277.136     84.780      4.93        4.38        302.096     84.780      4.67        4.62
+327.056     29.700      4.51        4.65        352.016     29.700      4.88        5.15
+327.056     84.780      4.60        4.71        352.016     84.780      4.61        4.86
+376.976     29.700      5.01        5.29        401.936     29.700      4.45        4.82
+376.976     84.780      4.78        5.08        401.936     84.780      4.20        4.54
+426.896     29.700      4.05        4.54        451.856     29.700      3.90        4.52
+426.896     84.780      3.93        4.39        451.856     84.780      3.66        4.24
+476.816     29.700      3.81        4.88        501.776     29.700      3.61        5.38
+476.816     84.780      3.69        4.71        501.776     84.780      3.36        5.01
+526.736     29.700      4.17        6.22        551.696     29.700      2.66        3.71
+526.736     84.780      3.98        5.94        551.696     84.780      2.45        3.43
 ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
-The points carry 2.5 to 9.3 mA at TT and 2.7 to 10.0 mA at SS; those over the L1, L2 and L3 macros at the west end carry the most.
+The points carry 2.5 to 9.9 mA at TT and 3.4 to 10.6 mA at SS; those over the L1, L2 and L3 macros at the west end carry the most.
 
 IR drop and the chip's share
 ----------------------------
@@ -450,30 +450,29 @@ bumps to the feed points, share the 3%.
    :header-rows: 1
    :widths: 30 18 18 34
 
-   * - analysis, run route 11
+   * - analysis, run route 20
      - block's drop
      - left to the chip's grid
      - report
    * - sign-off at TT (0.70 V, 21.0 mV)
-     - VDD 16.7 mV (2.38%), VSS 16.8 mV (2.40%)
-     - 0.60% (4.2 mV)
+     - VDD 12.0 mV (1.71%), VSS 13.4 mV (1.92%)
+     - 1.08% (7.6 mV)
      - ``build/signoff/sheema_rst/ir/VDD.log``, ``VSS.log``
    * - own check at TT
-     - VSS 16.99 mV (2.43%)
-     - 0.57% (4.0 mV)
+     - VSS 13.58 mV (1.94%)
+     - 1.06% (7.4 mV)
      - ``build/signoff_checks/ir/ir_TT.txt``
    * - own check at SS (0.63 V, 18.9 mV), SS power
-     - VSS 18.32 mV (2.91%)
-     - 0.09% (0.58 mV)
+     - VSS 14.67 mV (2.33%)
+     - 0.67% (4.2 mV)
      - ``build/signoff_checks/ir/ir_SS.txt``
 
-At SS the block takes nearly the whole 3% itself, in the tile from 52 to 102 um that holds the L1
-macro, so the chip's grid has 0.58 mV left for its drop to the feed points there. The figure is an
-estimate (the SRAMs at their typical view plus the assumed power), but it is the figure that the
-product's 3% is judged on at SS. The power grid of the present flow adds M6 straps at the feed rows and
-a second M7 strap set, which took the same layout and power to 12.98 mV (2.06%) in a trial, leaving
-5.9 mV to the chip; that grid has not yet been signed off on a routed layout. Until it is, the chip must
-hold its own drop to the west feed points near zero or agree another split of the budget.
+The worst drop lies at SS in the tile from 52 to 102 um that holds the L1 macro, so the chip's grid has
+4.2 mV left for its drop to the feed points there. The figure is an estimate (the SRAMs at their typical
+view plus the assumed power), but it is the figure that the product's 3% is judged on at SS. The own
+check holds the block to 2.7% at SS (17.0 mV), a tenth of the budget under the limit, because the macro
+power is assumed. A chip that needs more than 4.2 mV at the west feed points must agree another split
+of the budget.
 
 Assumed macro power
 -------------------
@@ -481,7 +480,7 @@ Assumed macro power
 The SRAM Liberty views have no realistic power. Sign-off and the block's IR analysis add 2.5 mW to each
 ``fakeram_256x128`` (18 macros) and 3.0 mW to the ``fakeram7_64x256`` (1 macro) on top of their Liberty
 power, 48 mW for the block (``signoff/sheema_rst.limits.toml``, ``[power] macro_mw``). The whole block
-came to 85.4 mW at TT in the workload's mixed window (run route 11). The macro powers are assumptions;
+came to 85.5 mW at TT in the workload's mixed window (run route 20). The macro powers are assumptions;
 the real macros' figures replace them.
 
 Two instances on one die
@@ -521,5 +520,6 @@ What was not run or checked
   of the chip's connections to the feed points.
 * The SRAMs: timing and power rest on their typical-only view (with a 10% derate) and the assumed
   power, and the GDS has no layout for them, so DRC and LVS of a chip cannot see inside them.
-* A layout of the present flow: the figures above are of run route 11, and the views and their checks
-  are to be run again on the next signed-off database.
+* DRC of the whole block: the deck of the sign-off command ran on 135 of the die's 672 windows, which
+  the command samples by its own choice, and the other windows were not checked. Its 110,141 markers in
+  17 rules that the command finds in stock blocks as well were not judged.
