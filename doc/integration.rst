@@ -62,13 +62,13 @@ to output about 20 ps too slow at SS.
 
 ``write_timing_model`` also leaves out the timing derates of the constraints (5% on cells and nets,
 10% on the SRAMs). Against flat timing with the derates, its setup and hold at the inputs were
-optimistic at SS by up to 44 ps on the ``clk`` ports and 22 ps on the ``ring_clk`` ports, and its clock
-to output up to 45 ps fast (``flow/views_lib.py check`` on the raw models of run route 11). So each raw model is calibrated
-(``flow/views_lib.py calibrate``): the flat port timing of the corner is measured in a session of its
-own (``flow/views_flat.tcl``), every setup and hold value is set to it, and each clock to output table
-is scaled by the ratio of flat to model delay at 8 fF. The block's on-chip variation is therefore in
-the models. **A chip-level timing run must not derate the arcs of ``sheema_rst`` again**, for example
-by ``set_timing_derate -cell_delay 1.0`` on its instances. The output transition tables and the clock
+optimistic at SS by up to 38 ps on the ``clk`` ports and 21 ps on the ``ring_clk`` ports, and its
+clock to output up to 42 ps fast (``flow/views_lib.py check`` on the raw models of run route 20). So
+each raw model is calibrated (``flow/views_lib.py calibrate``): the flat port timing of the corner is
+measured in a session of its own (``flow/views_flat.tcl``), every setup and hold value is set to it,
+and each clock to output table is scaled by the ratio of flat to model delay at 8 fF. The block's
+on-chip variation is therefore in the models. **A chip-level timing run must not derate the arcs of
+``sheema_rst`` again**, for example by ``set_timing_derate -cell_delay 1.0`` on its instances. The output transition tables and the clock
 tree paths (``min_clock_tree_path``, ``max_clock_tree_path``) are as the model writer gave them, that is
 without derates.
 
@@ -209,27 +209,27 @@ budgets). Figures of run route 20, in ps after the edge at the pin:
      - registers' late arrival: earliest, mean, latest
      - SRAM clock pins, late arrival
    * - ``clk`` at SS
-     - 548.3
+     - 446.9
      - 444.0, 477.2, 509.7 (6,155 registers)
      - 405.7 to 476.7 (19 SRAMs)
    * - ``clk`` at TT
-     - 425.9
+     - 339.4
      - not reported
      - not reported
    * - ``clk`` at FF
-     - 357.6
+     - 278.1
      - 275.2, 296.5, 316.9
      - 246.8 to 284.4
    * - ``ring_clk`` at SS
-     - 90.0
+     - 86.3
      - 92.0, 93.7, 95.2 (136 registers)
      - none
    * - ``ring_clk`` at TT
-     - 67.2
+     - 64.6
      - not reported
      - none
    * - ``ring_clk`` at FF
-     - 54.3
+     - 52.4
      - 55.2, 56.5, 57.7
      - none
 
@@ -295,10 +295,11 @@ channel must keep to that channel's share.
 
 In the timing models the same facts appear as the setup, hold and clock to output of each port
 against the clock at the block's pin, that is including the insertion delay: at SS, for example,
-``lk_req_addr[0]`` must be stable from 273 ps after the ``clk`` edge at the pin until 394 ps after it
-(setup -273 ps for a falling input, -292 ps for a rising one; hold +394 ps; run route 11,
-``lib_SS.txt``), because the capturing register sees the edge about 480 ps after the pin. The chip must meet these hold values, which are large, when it
-times against the models rather than with a balanced clock.
+``lk_req_addr[0]`` must be stable from 256 ps after the ``clk`` edge at the pin until 352 ps after it
+(setup -256 ps falling and -268 ps rising, hold +350 ps falling and +352 ps rising, run route 20,
+``lib_SS.txt``), because the capturing register sees the edge about 480 ps after the pin. The chip
+must meet these hold values, which are large, when it times against the models rather than with a
+balanced clock.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous: each is bounded only to the first flop of its
 synchronizer (two core periods, 1,818 ps, and one ring period, 5 ns, with the clock latency ignored),
