@@ -438,7 +438,8 @@ VDD x (um)  y (um)      TT (mA)     SS (mA)     VSS x (um)  y (um)      TT (mA) 
 526.736     84.780      3.98        5.94        551.696     84.780      2.45        3.43
 ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
-The points carry 2.5 to 9.9 mA at TT and 3.4 to 10.6 mA at SS; those over the L1, L2 and L3 macros at the west end carry the most.
+The points carry 2.5 to 9.9 mA at TT and 3.4 to 10.6 mA at SS. Those over the L1, L2 and L3 macros at
+the west end carry the most.
 
 IR drop and the chip's share
 ----------------------------
