@@ -68,9 +68,9 @@ each raw model is calibrated (``flow/views_lib.py calibrate``): the flat port ti
 measured in a session of its own (``flow/views_flat.tcl``), every setup and hold value is set to it,
 and each clock to output table is scaled by the ratio of flat to model delay at 8 fF. The block's
 on-chip variation is therefore in the models. **A chip-level timing run must not derate the arcs of
-``sheema_rst`` again**, for example by ``set_timing_derate -cell_delay 1.0`` on its instances. The output transition tables and the clock
-tree paths (``min_clock_tree_path``, ``max_clock_tree_path``) are as the model writer gave them, that is
-without derates.
+``sheema_rst`` again**, for example by ``set_timing_derate -cell_delay 1.0`` on its instances. The
+output transition tables and the clock tree paths (``min_clock_tree_path``, ``max_clock_tree_path``)
+are as the model writer gave them, that is without derates.
 
 The setup and hold values hold for an ideal (zero-slew) edge at the block's input pin and a clock edge
 at the ``clk`` or ``ring_clk`` pin; they are scalar and do not follow the chip's input slew. The supply
