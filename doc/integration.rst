@@ -7,10 +7,10 @@ seven-metal stack that a chip places twice. This manual gives what a chip needs 
 reset and test it. The ports and their behaviour are specified in the Sheema-RST interface
 specification and the design in the Sheema-RST specification.
 
-The figures are those of run route 11, the last signed-off layout, and name the report that gives them.
-The flow has changed since (power grid, repair margins, shift constraints), and no layout of the
-changed flow has been signed off yet, so the figures are to be read again from the same reports once
-one is.
+The figures are those of run route 20, the signed-off layout of release 1.0, and each names the report
+that gives it. Run route 20 is the flow of commit dfcbea9. Its stages from synthesis to the second
+repair round came from run route 19, a clean clone of commit 3adb772 with the same inputs, and only
+the third repair round and the final stage ran on the flow of dfcbea9.
 
 Views
 =====
@@ -62,15 +62,15 @@ to output about 20 ps too slow at SS.
 
 ``write_timing_model`` also leaves out the timing derates of the constraints (5% on cells and nets,
 10% on the SRAMs). Against flat timing with the derates, its setup and hold at the inputs were
-optimistic at SS by up to 44 ps on the ``clk`` ports and 22 ps on the ``ring_clk`` ports, and its clock
-to output up to 45 ps fast (``flow/views_lib.py check`` on the raw models of run route 11). So each raw model is calibrated
-(``flow/views_lib.py calibrate``): the flat port timing of the corner is measured in a session of its
-own (``flow/views_flat.tcl``), every setup and hold value is set to it, and each clock to output table
-is scaled by the ratio of flat to model delay at 8 fF. The block's on-chip variation is therefore in
-the models. **A chip-level timing run must not derate the arcs of ``sheema_rst`` again**, for example
-by ``set_timing_derate -cell_delay 1.0`` on its instances. The output transition tables and the clock
-tree paths (``min_clock_tree_path``, ``max_clock_tree_path``) are as the model writer gave them, that is
-without derates.
+optimistic at SS by up to 38 ps on the ``clk`` ports and 21 ps on the ``ring_clk`` ports, and its
+clock to output up to 42 ps fast (``flow/views_lib.py check`` on the raw models of run route 20). So
+each raw model is calibrated (``flow/views_lib.py calibrate``): the flat port timing of the corner is
+measured in a session of its own (``flow/views_flat.tcl``), every setup and hold value is set to it,
+and each clock to output table is scaled by the ratio of flat to model delay at 8 fF. The block's
+on-chip variation is therefore in the models. **A chip-level timing run must not derate the arcs of
+``sheema_rst`` again**, for example by ``set_timing_derate -cell_delay 1.0`` on its instances. The
+output transition tables and the clock tree paths (``min_clock_tree_path``, ``max_clock_tree_path``)
+are as the model writer gave them, that is without derates.
 
 The setup and hold values hold for an ideal (zero-slew) edge at the block's input pin and a clock edge
 at the ``clk`` or ``ring_clk`` pin; they are scalar and do not follow the chip's input slew. The supply
@@ -198,7 +198,7 @@ Insertion delay
 
 The block's registers are clocked late by their tree. For balancing, the chip needs the mean register
 clock arrival after the block's clock pin, because the port budgets are measured from it (see Port
-budgets). Figures of run route 11, in ps after the edge at the pin:
+budgets). Figures of run route 20, in ps after the edge at the pin:
 
 .. list-table::
    :header-rows: 1
@@ -209,28 +209,28 @@ budgets). Figures of run route 11, in ps after the edge at the pin:
      - registers' late arrival: earliest, mean, latest
      - SRAM clock pins, late arrival
    * - ``clk`` at SS
-     - 548.3
-     - 549.1, 585.0, 614.8 (6,155 registers)
-     - 506.9 to 571.9 (19 SRAMs)
+     - 446.9
+     - 444.0, 477.2, 509.7 (6,155 registers)
+     - 405.7 to 476.7 (19 SRAMs)
    * - ``clk`` at TT
-     - 425.9
+     - 339.4
      - not reported
      - not reported
    * - ``clk`` at FF
-     - 357.6
-     - 358.0, 381.0, 411.0
-     - 323.2 to 375.1
+     - 278.1
+     - 275.2, 296.5, 316.9
+     - 246.8 to 284.4
    * - ``ring_clk`` at SS
-     - 90.0
-     - 95.8, 97.6, 100.0 (136 registers)
+     - 86.3
+     - 92.0, 93.7, 95.2 (136 registers)
      - none
    * - ``ring_clk`` at TT
-     - 67.2
+     - 64.6
      - not reported
      - none
    * - ``ring_clk`` at FF
-     - 54.3
-     - 57.1, 58.6, 60.8
+     - 52.4
+     - 55.2, 56.5, 57.7
      - none
 
 The mean for balancing is ``mean_clock_arrival`` of the sign-off SDC procedures, the mean over the
@@ -242,13 +242,10 @@ which runs at SS and FF only. The SRAM clocks arrive ahead of the registers that
 design. The clock tree paths in the models (``max_clock_tree_path`` of ``clk``) are without derates
 and span all sinks, clock gates included; use the table above for balancing.
 
-The present flow drives the channel taps from a spine of buffers that starts at the ``clk`` pin, and
-its clock comes about 100 ps earlier. On run route 18, after its first repair round and not signed off,
-the registers' late arrivals at SS spanned 440.9 to 508.4 ps (mean 475.2 ps) and at FF 275.1 to
-317.0 ps (mean 295.3 ps). A chip built on a later release must take that release's figures.
+The tree of ``clk`` is a spine of buffers that starts at the ``clk`` pin and drives the channel taps.
 
-In ``shift`` both clocks run at 10 ns (100 MHz), and the tree of ``clk`` reaches 4,008 registers with
-the same tree (late arrival, mean 582.4 ps at SS and 380.0 ps at FF, run route 11,
+In ``shift`` both clocks run at 10 ns (100 MHz). The tree of ``clk`` reaches the same 6,155 registers
+there, with the same late arrivals as in ``func`` (mean 477.2 ps at SS and 296.5 ps at FF, run route 20,
 ``clock_shift_slow.txt`` and ``clock_shift_fast.txt``).
 
 Port budgets
@@ -289,7 +286,7 @@ Inputs are modelled as driven by a ``BUFx4_ASAP7_75t_L`` and outputs as loaded w
 The hold side is zero: every input may change at the clock edge itself (``set_input_delay -min 0``),
 and every output is held until the edge. These budgets are in ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` and are locked in ``signoff/sheema_rst.limits.toml``; sign-off met them at
-every corner in both modes (run route 11).
+every corner in both modes (run route 20).
 
 This manual takes the lookup channel to face the transaction layer of the port, and the update channel
 and the register ring to face the management complex (the ring master); no project document states
@@ -298,10 +295,11 @@ channel must keep to that channel's share.
 
 In the timing models the same facts appear as the setup, hold and clock to output of each port
 against the clock at the block's pin, that is including the insertion delay: at SS, for example,
-``lk_req_addr[0]`` must be stable from 273 ps after the ``clk`` edge at the pin until 394 ps after it
-(setup -273 ps for a falling input, -292 ps for a rising one; hold +394 ps; run route 11,
-``lib_SS.txt``), because the capturing register sees the edge about 480 ps after the pin. The chip must meet these hold values, which are large, when it
-times against the models rather than with a balanced clock.
+``lk_req_addr[0]`` must be stable from 256 ps after the ``clk`` edge at the pin until 352 ps after it
+(setup -256 ps falling and -268 ps rising, hold +350 ps falling and +352 ps rising, run route 20,
+``lib_SS.txt``), because the capturing register sees the edge about 480 ps after the pin. The chip
+must meet these hold values, which are large, when it times against the models rather than with a
+balanced clock.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous: each is bounded only to the first flop of its
 synchronizer (two core periods, 1,818 ps, and one ring period, 5 ns, with the clock latency ignored),
@@ -345,7 +343,7 @@ Scan
 ====
 
 The design is full scan with clock gating: 6,291 scan flops in nine chains, stitched by placement
-(``build/pnr/reports/chains.txt``, run route 11).
+(``build/pnr/reports/chains.txt``, run route 20).
 
 .. list-table::
    :header-rows: 1
@@ -404,43 +402,44 @@ The block's IR analysis feeds each supply only at 22 points on its M7 straps, wh
 package's bump plan: pitch 50 um along the block, in two rows at one quarter and three quarters of the
 core height, the VSS points 25 um east of the VDD points. The chip's grid must connect to the block's
 M7 straps at these points (``build/pnr/feed_points.toml``, repeated in ``signoff/sheema_rst.toml``).
-Each point's current below is that of the sign-off IR solve at TT of run route 11 (0.70 V, the workload
-power of 85.4 mW with the assumed macro power, 122.0 mA per supply), summed by ``flow/feed_currents.py``
+Each point's current below is that of the sign-off IR solve at TT of run route 20 (0.70 V, the workload
+power of 85.5 mW with the assumed macro power, 122.1 mA per supply), summed by ``flow/feed_currents.py``
 from the solver's current files (``build/signoff/sheema_rst/ir/VDD.current.csv`` and
 ``VSS.current.csv``).
 
 The SS currents are those of the own IR check at SS on the same layout (0.63 V, the cell power of the
 same workload window from the SS libraries and the macros at their typical view plus the assumed
-power, 131.5 mA per supply), from its feed point report (``build/signoff_checks/ir/ir_SS_feed_currents.txt``).
+power, 131.7 mA per supply), from its feed point report (``build/signoff_checks/ir/ir_SS_feed_currents.txt``).
 
 ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 VDD x (um)  y (um)      TT (mA)     SS (mA)     VSS x (um)  y (um)      TT (mA)     SS (mA)
 ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-27.536      29.700      3.80        4.02        52.496      29.700      7.53        8.04
-27.536      84.780      4.47        4.71        52.496      84.780      7.16        7.69
-77.456      29.700      7.26        7.82        102.416     29.700      8.55        9.17
-77.456      84.780      7.41        8.03        102.416     84.780      7.79        8.39
-127.376     29.700      8.75        9.43        152.336     29.700      8.67        9.28
-127.376     84.780      9.28        10.01       152.336     84.780      7.77        8.36
-177.296     29.700      7.55        8.09        202.256     29.700      7.75        8.35
-177.296     84.780      7.87        8.45        202.256     84.780      6.85        7.40
-227.216     29.700      6.19        6.74        252.176     29.700      6.43        7.03
-227.216     84.780      6.38        6.96        252.176     84.780      5.75        6.28
-277.136     29.700      5.05        5.38        302.096     29.700      5.18        5.44
-277.136     84.780      5.27        5.62        302.096     84.780      4.67        4.90
-327.056     29.700      4.40        4.69        352.016     29.700      5.01        5.33
-327.056     84.780      4.83        5.11        352.016     84.780      4.56        4.84
-376.976     29.700      4.74        5.02        401.936     29.700      4.44        4.77
-376.976     84.780      4.97        5.28        401.936     84.780      4.10        4.40
-426.896     29.700      3.92        4.28        451.856     29.700      4.04        4.43
-426.896     84.780      4.13        4.50        451.856     84.780      3.65        4.01
-476.816     29.700      3.71        4.10        501.776     29.700      3.64        4.03
-476.816     84.780      3.91        4.31        501.776     84.780      3.29        3.64
-526.736     29.700      3.95        4.38        551.696     29.700      2.72        3.02
-526.736     84.780      4.14        4.58        551.696     84.780      2.45        2.72
+27.536      29.700      3.56        3.75        52.496      29.700      7.53        8.03
+27.536      84.780      4.08        4.28        52.496      84.780      7.21        7.75
+77.456      29.700      7.76        8.37        102.416     29.700      8.42        9.02
+77.456      84.780      7.18        7.78        102.416     84.780      7.88        8.48
+127.376     29.700      9.88        10.62       152.336     29.700      8.76        9.33
+127.376     84.780      8.98        9.67        152.336     84.780      8.01        8.57
+177.296     29.700      8.15        8.54        202.256     29.700      7.57        7.87
+177.296     84.780      7.33        7.69        202.256     84.780      6.93        7.22
+227.216     29.700      6.54        6.04        252.176     29.700      6.47        5.33
+227.216     84.780      6.01        5.55        252.176     84.780      5.90        4.87
+277.136     29.700      5.19        4.61        302.096     29.700      5.00        4.95
+277.136     84.780      4.93        4.38        302.096     84.780      4.67        4.62
+327.056     29.700      4.51        4.65        352.016     29.700      4.88        5.15
+327.056     84.780      4.60        4.71        352.016     84.780      4.61        4.86
+376.976     29.700      5.01        5.29        401.936     29.700      4.45        4.82
+376.976     84.780      4.78        5.08        401.936     84.780      4.20        4.54
+426.896     29.700      4.05        4.54        451.856     29.700      3.90        4.52
+426.896     84.780      3.93        4.39        451.856     84.780      3.66        4.24
+476.816     29.700      3.81        4.88        501.776     29.700      3.61        5.38
+476.816     84.780      3.69        4.71        501.776     84.780      3.36        5.01
+526.736     29.700      4.17        6.22        551.696     29.700      2.66        3.71
+526.736     84.780      3.98        5.94        551.696     84.780      2.45        3.43
 ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
-The points carry 2.5 to 9.3 mA at TT and 2.7 to 10.0 mA at SS; those over the L1, L2 and L3 macros at the west end carry the most.
+The points carry 2.5 to 9.9 mA at TT and 3.4 to 10.6 mA at SS. Those over the L1, L2 and L3 macros at
+the west end carry the most.
 
 IR drop and the chip's share
 ----------------------------
@@ -453,30 +452,29 @@ bumps to the feed points, share the 3%.
    :header-rows: 1
    :widths: 30 18 18 34
 
-   * - analysis, run route 11
+   * - analysis, run route 20
      - block's drop
      - left to the chip's grid
      - report
    * - sign-off at TT (0.70 V, 21.0 mV)
-     - VDD 16.7 mV (2.38%), VSS 16.8 mV (2.40%)
-     - 0.60% (4.2 mV)
+     - VDD 12.0 mV (1.71%), VSS 13.4 mV (1.92%)
+     - 1.08% (7.6 mV)
      - ``build/signoff/sheema_rst/ir/VDD.log``, ``VSS.log``
    * - own check at TT
-     - VSS 16.99 mV (2.43%)
-     - 0.57% (4.0 mV)
+     - VSS 13.58 mV (1.94%)
+     - 1.06% (7.4 mV)
      - ``build/signoff_checks/ir/ir_TT.txt``
    * - own check at SS (0.63 V, 18.9 mV), SS power
-     - VSS 18.32 mV (2.91%)
-     - 0.09% (0.58 mV)
+     - VSS 14.67 mV (2.33%)
+     - 0.67% (4.2 mV)
      - ``build/signoff_checks/ir/ir_SS.txt``
 
-At SS the block takes nearly the whole 3% itself, in the tile from 52 to 102 um that holds the L1
-macro, so the chip's grid has 0.58 mV left for its drop to the feed points there. The figure is an
-estimate (the SRAMs at their typical view plus the assumed power), but it is the figure that the
-product's 3% is judged on at SS. The power grid of the present flow adds M6 straps at the feed rows and
-a second M7 strap set, which took the same layout and power to 12.98 mV (2.06%) in a trial, leaving
-5.9 mV to the chip; that grid has not yet been signed off on a routed layout. Until it is, the chip must
-hold its own drop to the west feed points near zero or agree another split of the budget.
+The worst drop lies at SS in the tile from 52 to 102 um that holds the L1 macro, so the chip's grid has
+4.2 mV left for its drop to the feed points there. The figure is an estimate (the SRAMs at their typical
+view plus the assumed power), but it is the figure that the product's 3% is judged on at SS. The own
+check holds the block to 2.7% at SS (17.0 mV), a tenth of the budget under the limit, because the macro
+power is assumed. A chip that needs more than 4.2 mV at the west feed points must agree another split
+of the budget.
 
 Assumed macro power
 -------------------
@@ -484,7 +482,7 @@ Assumed macro power
 The SRAM Liberty views have no realistic power. Sign-off and the block's IR analysis add 2.5 mW to each
 ``fakeram_256x128`` (18 macros) and 3.0 mW to the ``fakeram7_64x256`` (1 macro) on top of their Liberty
 power, 48 mW for the block (``signoff/sheema_rst.limits.toml``, ``[power] macro_mw``). The whole block
-came to 85.4 mW at TT in the workload's mixed window (run route 11). The macro powers are assumptions;
+came to 85.5 mW at TT in the workload's mixed window (run route 20). The macro powers are assumptions;
 the real macros' figures replace them.
 
 Two instances on one die
@@ -524,5 +522,6 @@ What was not run or checked
   of the chip's connections to the feed points.
 * The SRAMs: timing and power rest on their typical-only view (with a 10% derate) and the assumed
   power, and the GDS has no layout for them, so DRC and LVS of a chip cannot see inside them.
-* A layout of the present flow: the figures above are of run route 11, and the views and their checks
-  are to be run again on the next signed-off database.
+* DRC of the whole block: the deck of the sign-off command ran on 135 of the die's 672 windows, which
+  the command samples by its own choice, and the other windows were not checked. Its 110,141 markers in
+  17 rules that the command finds in stock blocks as well were not judged.
