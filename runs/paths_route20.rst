@@ -70,7 +70,7 @@ repair stage, which chooses over all four scenes in one session, starts the same
 A SPEF that is not there stops all four sessions before anything is read, and make exits 2
 (``make paths`` with ``PATHS_SPEF=.../pnr/10_final_missing.spef``)::
 
-   report_paths: FAIL /var/cache/sheema_rst/r19c_build/pnr/10_final_missing.spef not found
+   report_paths: FAIL .../r19c_build/pnr/10_final_missing.spef not found
    make: *** [flow/paths.mk:14: paths] Error 1
 
 Table
