@@ -91,7 +91,8 @@ Ports
      - 1
      - ``clk``
      - north
-     - no range covers the key
+     - no range covers the key, or the key falls in a guard range (permission bits all zero; not in
+       release 1.0)
    * - ``lk_rsp_node``
      - out
      - 12
@@ -365,7 +366,8 @@ Registers
      - FAULTS
      - core
      - RO
-     - lookup response handshakes with the fault bit, 32 bits, wrapping
+     - lookup response handshakes with the fault bit, 32 bits, wrapping; from release 1.1 this
+       includes the faults of guard ranges
    * - 0x15
      - UPDATES
      - core
@@ -387,7 +389,10 @@ lookup accepted at or before the edge at which the command is accepted sees the 
 command. A lookup accepted after the response handshake sees it after the command. A lookup accepted
 in between sees the table either before or after, and lookups accepted later see no earlier state than
 lookups accepted before them. Lookups of keys that the command does not change return the same result
-throughout, whatever splits, merges and raises the command makes.
+throughout, whatever splits, merges and raises the command makes. The leaf entry of a range is written
+at once, so a modify that clears or sets its permission bits gives each lookup either the old range's
+result or the new one's, a hit with the old fields or a fault, never a mix. The two rows for guard
+ranges hold from release 1.1, and release 1.0 returns a hit with permission zero in their place.
 
 .. list-table::
    :header-rows: 1
@@ -409,6 +414,14 @@ throughout, whatever splits, merges and raises the command makes.
      - old remote fields
      - old or new remote fields, never a mix
      - new remote fields
+   * - modify of a range to permission 0, done
+     - hit with the old fields
+     - hit with the old fields, or fault
+     - fault
+   * - modify of a guard range to permissions other than 0, done
+     - fault
+     - fault, or hit with the new fields
+     - hit with the new fields
    * - clear
      - the table as it was
      - the table as it was, or fault everywhere

@@ -18,6 +18,13 @@ hits the range when base <= key <= limit, and the response then carries the remo
 bits and the remote address ``{remote_base + (key - base) mod 2^32, offset}``. A key that no range covers
 returns a fault with node, address and permissions at zero. The permission bits are returned as stored.
 
+A range whose four permission bits are all zero is a guard range. From release 1.1 a lookup whose key
+falls in a guard range returns a fault, with node, address and permissions at zero, exactly as a key
+that no range covers, and is counted in FAULTS. Updates treat a guard range as any other range, so
+overlap, splits, merges, modify and delete are unchanged, and a guard range counts in ENTRIES. Release
+1.0 lacks the guard range: there such a lookup hits and returns the remote node and address with
+permission zero.
+
 One lookup per cycle at 909 ps gives 1.1 G lookups/s. A 400G port carrying 64-byte requests needs
 400 Gb/s / 512 b = 0.78 G lookups/s, which leaves a margin of 41%.
 
@@ -161,7 +168,9 @@ Leaf check
 The leaf check runs in the cycle that ends at edge 11. It forms the remote granule
 ``remote_base + key - base`` modulo 2^32 as one carry-save sum with a single carry-propagate adder,
 and tests base <= key and key <= limit with two compares beside it. A hit needs a slot that is not
-empty and both bounds met. The result
+empty, a range with at least one permission bit set, and both bounds met. The permission term is the
+registered empty flag ORed with a NOR of the four registered permission bits, so it leaves the compares
+and the adder as they are. Release 1.0 lacks the permission term. The result
 register holds the tag, the fault bit and, on a hit, the remote node, the remote address and the
 permissions. On a fault these fields are zero.
 

@@ -5,7 +5,7 @@ CI_ODB := $(PNR_DIR)/6_place.odb
 SIGNOFF_CONFIG := signoff/sheema_rst.toml
 
 # checks of every landing, each judged on its own, with the plain count as the last line
-CI_STEPS := ci-model ci-function ci-formal ci-placement ci-early ci-floorplan
+CI_STEPS := ci-model ci-function ci-formal ci-placement ci-early ci-floorplan ci-guard-model ci-guard-function
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -23,8 +23,17 @@ ci:
 ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
 
+# Release 1.0's sources are frozen, so its bench runs as a guard against a changed tool, and mutants and coverage
+# are judged on the patched copy of release 1.1, whose sources are the ones that change.
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(CI_DIR)/function
+
+ci-guard-model: eco-src
+	cd $(BUILD)/eco/src && $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+ci-guard-function: eco-src
+	signoff run signoff/sheema_rst_guard.toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage \
+	  --out $(CI_DIR)/guard_function
 
 # only the handshake proof, which takes seconds
 ci-formal:

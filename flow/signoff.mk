@@ -10,10 +10,11 @@ FINAL_ODB := $(PNR_DIR)/10_final.odb
 FINAL_GDS := $(PNR_DIR)/10_final.gds
 FINAL_SPEF := $(PNR_DIR)/10_final.spef
 
-# the command and the project's own checks, each judged on its own, with the plain count as the last line
+# Release 1.0's sign-off: the command and the project's own checks on its final database, each judged on its own,
+# with the plain count as the last line. make signoff signs off release 1.1 (eco/eco.mk).
 SIGNOFF_STEPS := signoff-run feed-points check-clock check-ir four-state scan-shift slvt gds-layers check-floorplan views-check
 
-signoff: $(FINAL_ODB) $(FINAL_GDS)
+signoff-1.0: $(FINAL_ODB) $(FINAL_GDS)
 	@mkdir -p $(SIGNOFF_DIR)
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -81,4 +82,4 @@ check-ir: $(FINAL_ODB) $(PNR_DIR)/3_pdn.odb
 	done; \
 	test $$failed -eq 0
 
-.PHONY: signoff signoff-run feed-points check-clock check-ir
+.PHONY: signoff-1.0 signoff-run feed-points check-clock check-ir
