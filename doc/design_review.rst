@@ -214,3 +214,91 @@ After the first review the fence lost the drain counter of the first plan. An en
 cycle in which its slot passes its level, and slots do not overtake. A lookup therefore sees the writes
 of older slots and none of younger ones. The Murphi pipeline model finds no error without the drain,
 and ``test=fence_split_merge`` covers the change.
+
+Guard ranges
+============
+
+Release 1.1 adds the guard range as an ECO on the database of release 1.0. The plan of the change was
+reviewed once, with the statement of work, the released repository and the plan to go on, and was
+changed as E1 to E5 give before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - With the RTL, bench and vectors edited in place, a clean checkout synthesizes the base with the
+       new term already in, and the ECO has nothing to change. Built from release 1.0's RTL in the same
+       checkout instead, the base fails ``rtl`` (the fault bit differs) and ``gatesim``
+       (``below_base.vec`` expects a hit on a range with permission 0), and a frozen table in the main
+       configuration stops the base's own run.
+     - high
+     - Release 1.0's RTL, bench, vectors and configuration stay as they are. The change is a set of
+       patches in ``eco/`` that make applies to a copy, and the ECO has a sign-off configuration of its
+       own with the frozen table.
+     - ``make signoff``, which builds release 1.0's database and then the ECO and signs off the ECO
+       with ``signoff/sheema_rst_guard.toml``, and ``make signoff-1.0`` on the same database
+   * - E2
+     - Spare cells placed into the routed layout find no free site, since fill is placed before detailed
+       routing and again in each repair round, and about 400 added cells make the repair stage route
+       every net again.
+     - high
+     - No spare cells. The ECO adds the cells that it needs in sites freed from fill and moves no other
+       cell.
+     - the ``frozen`` check of the ECO's sign-off (placement and clock tree kept, the removed fill cells
+       listed as the only exception)
+   * - E3
+     - Synthesis flattens the design and keeps names on flops only, so no net ``hit`` is left to cut,
+       and its readers may be copies. A gate at the hit would also lengthen every compare path, whose
+       slack in the leaf check group is +52.6 ps.
+     - high
+     - Cut at flops: the registered empty flag is ORed with "no permission bit set" from the registered
+       leaf entry, and the compare and offset-add paths are left as they are.
+     - ``equiv`` against the netlist of the patched RTL, and the changed paths before and after in the
+       ECO's run record
+   * - E4
+     - The planted fault R2 deletes the line that the change edits, so its patch no longer applies to
+       the patched copy and ``faults`` fails. The vector generator gives 1 range in 16 permission 0,
+       so 88 of 95 expected hits in ``merge_choice.vec`` turn into faults, which hide a wrong entry.
+     - medium
+     - R2 is rebased onto the ECO's patch. The review vectors keep a permission of 1 to 15, and guard
+       ranges come in cases of their own (``guard_ranges.vec``) and at a stated rate in the random runs.
+     - the ``faults`` check of the ECO's sign-off, and the bench runs of the patched copy
+   * - E5
+     - The bench already has the twelve runs that the bench rules allow, and its vector files can
+       express neither a modify under traffic nor a FAULTS read.
+     - medium
+     - The new cases go into existing runs, the modify under traffic and the FAULTS read as tasks.
+     - the runs in the table below
+
+The cases of the change and the runs of the patched bench that hold them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - run and task
+   * - guard range as the first, a middle and the last entry of the table, each looked up at base - 1,
+       base, middle, limit and limit + 1, then a modify of a guard to a hit, of a hit to a guard and the
+       delete of a guard
+     - ``test=commands_r2``, task ``guard_layout``
+   * - guard ranges first, between two hits and last, overlap against a guard, modify both ways, delete,
+       and 240 ranges (one in four a guard) through splits, merges and raises
+     - ``test=r1_r2_r3_merge_vectors``, vector file ``guard_ranges.vec``
+   * - a modify that clears a range's permission bits and one that sets them again, each with new remote
+       fields, with lookups of the range offered in every cycle; every answer is the old hit, a fault or
+       the new hit, in order of acceptance, and each is seen
+     - ``test=fence_split_merge``, task ``guard_modify_under_traffic``
+   * - FAULTS read over the ring before and after 64 lookups (32 into a guard, 16 hits, 16 into a gap),
+       with the lookups quiet, against the bench's count of 48 faults
+     - ``test=ring_collisions``, task ``guard_fault_count``
+   * - guard ranges at one range in 8, inserted or modified with permission 0
+     - ``test=random`` and the mixed part of ``test=workload``
+   * - the patched copy without the new term
+     - the ECO's planted fault ``no_guard_term``, which must fail ``bench``

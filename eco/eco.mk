@@ -40,7 +40,7 @@ eco-bench: $(ECO_STAMP)
 .PHONY: eco-src eco-synth eco-bench
 
 # the ECO's layout stage
--include eco/layout.mk
+include eco/layout.mk
 
 ECO_ODB := $(ECO_DIR)/pnr/11_guard.odb
 ECO_GDS := $(ECO_DIR)/pnr/11_guard.gds

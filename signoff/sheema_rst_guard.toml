@@ -17,8 +17,8 @@ gds = "$build/eco/pnr/11_guard.gds"
 [frozen]
 start = "$build/pnr/10_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "fill cells removed to make room for the ECO's cells"
+except = ["FILLER_171_6845", "FILLER_171_6982"]
+reason = "the two decap fill cells whose sites take the ECO's two cells; the rest of their sites is filled again"
 
 [platform]
 lef = [
