@@ -52,7 +52,7 @@ ECO_CONFIG := signoff/sheema_rst_guard.toml
 # database by the steps of release 1.0's sign-off with their inputs named again.
 ECO_CHECKS := SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(BUILD)/signoff/sheema_rst_guard \
   SIGNOFF_DIR=$(ECO_DIR)/signoff_checks FINAL_ODB=$(ECO_ODB) FINAL_GDS=$(ECO_GDS) FINAL_SPEF=$(ECO_SPEF) \
-  CHECK_ODB=$(ECO_ODB) CHECK_GDS=$(ECO_GDS)
+  CHECK_ODB=$(ECO_ODB) CHECK_GDS=$(ECO_GDS) CHECKS_DIR=$(ECO_DIR)/checks
 ECO_VIEWS := HANDOFF_ODB=$(ECO_ODB) HANDOFF_DEF=$(ECO_DEF) HANDOFF_GDS=$(ECO_GDS) HANDOFF_SPEF=$(ECO_SPEF) \
   VIEWS_DIR=$(ECO_DIR)/views VIEWS_WORK=$(ECO_DIR)/views_work VIEWS_CHECKS=$(ECO_DIR)/views_checks
 ECO_SIGNOFF_STEPS := signoff-run feed-points check-clock check-ir eco-four-state scan-shift slvt gds-layers \

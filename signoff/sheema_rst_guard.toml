@@ -13,12 +13,12 @@ odb = "$build/eco/pnr/11_guard.odb"
 gds = "$build/eco/pnr/11_guard.gds"
 
 # Release 1.0's final database is the start. The ECO adds its cells in sites freed from fill and moves no other
-# cell, so placement, the clock tree, the ports, their pins and order and the outline are kept.
+# cell, so placement, the clock tree, the ports, their pins and order and the outline are kept. The check does
+# not count the two decap fill cells that the ECO removes (FILLER_171_6845 and FILLER_171_6982), and refuses an
+# exception that matches no change, so none is listed.
 [frozen]
 start = "$build/pnr/10_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_171_6845", "FILLER_171_6982"]
-reason = "the two decap fill cells whose sites take the ECO's two cells; the rest of their sites is filled again"
 
 [platform]
 lef = [
@@ -37,7 +37,8 @@ gds = [
 # repeat build/pnr/feed_points.toml from the power grid stage, and make signoff stops if the two differ.
 [power]
 mode = "func"
-workload = "test=workload"
+# The patched copy's runs read its own vectors, so each run's name carries the vector folder.
+workload = "test=workload,cases=cases"
 from_ns = "mixed_start_ns"
 to_ns = "mixed_end_ns"
 sources.VDD = [
