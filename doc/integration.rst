@@ -50,6 +50,38 @@ rather than rebuild it. Nothing in ``build/views`` is committed.
    * - ``README.txt``
      - The list above in short, with the statement on the SPEF corners.
 
+Views of release 1.1
+--------------------
+
+Release 1.1 is an ECO on the database of release 1.0, and ``make eco-views`` writes its views into
+``build/eco/views`` from ``build/eco/pnr/11_guard.odb`` and its extraction, with the same checks. Run
+eco 1 compared them with the views of run route 20:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - change in release 1.1
+   * - ``sheema_rst.v``
+     - Two cells (``guard_permission_nand``, a NAND4, and ``guard_enable_and``, an AND2), their two
+       nets, and one input of the leaf check moved to the new AND2.
+   * - ``sheema_rst_SS.spef``, ``sheema_rst_TT.spef``, ``sheema_rst_FF.spef``
+     - The seven rerouted nets and the two new ones, and the coupling of 335 nets beside them (the
+       largest change 3.5 fF, on a net that ran beside the old M6 wire of the empty flag).
+   * - ``sheema_rst_SS.lib``, ``sheema_rst_TT.lib``, ``sheema_rst_FF.lib``
+     - The cell area, and table values that move by at most 0.010 ps at SS, 0.007 ps at TT and 0.005 ps
+       at FF. Pins, arcs and limits are unchanged.
+   * - ``sheema_rst.gds``
+     - Shapes at three places (the empty flag's output, the two new cells, the leaf check's AND3), listed
+       by ``make eco-gds-diff``.
+   * - ``sheema_rst.lef``, ``func.sdc``, ``shift.sdc``
+     - Unchanged.
+
+A chip that integrated release 1.0 therefore needs the new netlist, SPEF, Liberty and GDS, and keeps its
+floorplan, pins, power connection and constraints. The other figures of this manual hold for release
+1.1 as well, since the ECO moves no cell and changes no clock or power net.
+
 How the timing models are made
 ------------------------------
 

@@ -316,3 +316,13 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - 0
      - 6,120
      - Route 20: signed-off layout of release 1.0
+   * - eco 1
+     - database of route 20 with the guard range ECO (commit 77c8f95), patched RTL synthesized to 33,314 cells
+     - two cells added, seven nets rerouted, extracted, GDS; ``signoff`` with the ECO's configuration FAIL on the configuration only (frozen exception, power run name, record), then frozen, power and ir PASS
+     - +10.7
+     - 0
+     - +7.3 (FF, both modes)
+     - 0
+     - 0
+     - 6,120
+     - ECO 1: guard ranges on the database of run route 20
