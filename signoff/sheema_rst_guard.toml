@@ -19,6 +19,21 @@ gds = "$build/eco/pnr/11_guard.gds"
 [frozen]
 start = "$build/pnr/10_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "an ECO on the signed-off layout of release 1.0: new cells go into sites freed from fill only"
+
+# targets of the ECO: setup at SS within 1 ps of release 1.0's worst (+10.652 ps, run route 20), hold at FF
+# at least the +6 ps that the project keeps for flat timing at the top, and no start cell moved
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.009652
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [platform]
 lef = [
