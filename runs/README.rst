@@ -326,3 +326,23 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - 0
      - 6,120
      - ECO 1: guard ranges on the database of run route 20
+   * - route 21
+     - RTL 5d56949 (frozen), clean clone of 78bc741 with an empty build folder, moved forward to 00d5bae during its stages
+     - ``make signoff`` of release 1.0 from synthesis: GDS equal to route 20's, ``signoff`` PASS (30 checks, record 21 of 21), 10 of 10 steps pass
+     - +10.7
+     - 0
+     - +7.3 (FF, both modes)
+     - 0
+     - 0
+     - 6,120
+     - Route 21: release 1.0 rebuilt from an empty build folder
+   * - eco 2
+     - database of route 21 with the guard range ECO, commit 00d5bae, patched RTL synthesized to 33,314 cells
+     - ``make signoff SIGNOFF_FLAGS=--record``: ``signoff`` PASS with the ECO's configuration (30 checks), own checks 10 of 10 pass; release run PASS (31 checks, record 21 of 21)
+     - +10.7
+     - 0
+     - +7.3 (FF, both modes)
+     - 0
+     - 0
+     - 6,120
+     - Release 1.1
