@@ -66,8 +66,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 
 # clock network walk
 # Every pin on the clock nets is collected, from the port through buffers and clock gates to the register and
-# SRAM clock pins. A cell is passed through only where the timer carries a clock on its output, so the walk
-# ends at the registers and never runs into their data cones.
+# SRAM clock pins. The walk passes through buffers, inverters and clock gates by their library function, and
+# through any other cell only where the timer carries a clock on its output, so a register that the timer leaves
+# without a clock is still reached, and the walk never runs into the registers' data cones.
 proc clock_network {port_name} {
   set block [ord::get_db_block]
   set tree_pins {}
@@ -89,10 +90,13 @@ proc clock_network {port_name} {
         lappend macro_pins $pin
         continue
       }
+      set cell [get_cells [$inst getName]]
+      set passes [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter] ||
+                        [get_property $cell is_clock_gate]}]
       set outputs {}
       foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
-            [llength [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] clocks]]} {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ($passes ||
+            [llength [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] clocks]])} {
           lappend outputs $output
         }
       }
@@ -113,14 +117,15 @@ proc clock_network {port_name} {
   return [list $tree_cells $tree_pins $register_pins $macro_pins]
 }
 
-# A pin with no rising edge on it reads as -INF and is left out. In shift mode this is every register behind a
-# clock gate, because the timer passes no rising edge through an ICG whose test enable is held at 1.
+# A pin with no rising edge on it reads as -INF. It is left out of the figures and listed in ::unclocked_pins.
 proc arrivals {pins} {
   set values {}
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
       lappend values $arrival
+    } else {
+      lappend ::unclocked_pins [get_full_name $pin]
     }
   }
   return [lsort -real $values]
@@ -139,6 +144,7 @@ puts $report [format "%-9s %6s %6s %9s %9s %9s %8s %7s %9s %9s %9s" clock cells 
 set failures {}
 set notes {}
 set slew_rows {}
+set unclocked_rows {}
 
 foreach clock {clk ring_clk} {
   lassign [clock_network $clock] tree_cells tree_pins register_pins macro_pins
@@ -148,8 +154,8 @@ foreach clock {clk ring_clk} {
     lappend failures "$clock reaches no register"
     continue
   }
+  set ::unclocked_pins {}
   set flop_arrivals [arrivals $register_pins]
-  set unclocked [expr {[llength $register_pins] - [llength $flop_arrivals]}]
   if {![llength $flop_arrivals]} {
     lappend failures "no register of $clock has a rising clock edge"
     continue
@@ -161,7 +167,6 @@ foreach clock {clk ring_clk} {
   }
   set flop_mean [mean $flop_arrivals]
   set macro_arrivals [arrivals $macro_pins]
-  incr unclocked [expr {[llength $macro_pins] - [llength $macro_arrivals]}]
   if {[llength $macro_arrivals]} {
     set macro_columns [format "%7d %9.1f %9.1f %9.1f" [llength $macro_pins] [lindex $macro_arrivals 0] \
       [lindex $macro_arrivals end] [expr {$flop_mean - [mean $macro_arrivals]}]]
@@ -183,8 +188,11 @@ foreach clock {clk ring_clk} {
     lappend notes [format "clk targets at %s: insertion %.1f ps, skew %.1f ps" $corner [dict get $target insertion] \
       [dict get $target skew]]
   }
-  if {$unclocked} {
-    lappend notes "$unclocked clock pins of $clock get no rising edge from the timer in $mode and are left out above"
+  if {[llength $::unclocked_pins]} {
+    foreach pin [lrange $::unclocked_pins 0 9] {
+      lappend unclocked_rows [format "  %-9s %s" $clock $pin]
+    }
+    lappend failures "[llength $::unclocked_pins] register or macro clock pins of $clock get no rising edge in $mode"
   }
 
   # slew at every pin of the tree
@@ -229,6 +237,10 @@ sta::redirect_file_end
 set report [open $report_file a]
 puts $report "slew on the clock trees"
 puts $report [join $slew_rows \n]
+if {[llength $unclocked_rows]} {
+  puts $report "clock pins without a rising edge, the first ten of each clock"
+  puts $report [join $unclocked_rows \n]
+}
 foreach note $notes {
   puts $report "note: $note"
 }

@@ -10,15 +10,7 @@ set failures 0
 set mode $::env(MODE)
 set ::clock_tree_built 0
 read_sdc constraints/$mode.sdc
-# OpenSTA passes no edge through an ICG whose SE is held at 1, so in shift mode every flop behind a clock gate
-# looks unclocked and its chain neighbours unconstrained. Unconstrained endpoints are therefore judged in func
-# only; signoff's own timing checks time the gated flops in shift.
-if {$mode eq "func"} {
-  set ok [check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]
-} else {
-  set ok [check_setup -verbose -multiple_clock -loops -generated_clocks]
-}
-if {!$ok} {
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
   puts "check_gp: FAIL $mode has unconstrained, unclocked or looped timing"
   incr failures
 }
