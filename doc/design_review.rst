@@ -186,8 +186,8 @@ stating the behaviour is enough.
        on its controls, and afterwards the root count holds shift data. Lookups after a scan test return
        translations from rows that the shift wrote.
      - low
-     - None in logic. The specification requires ``rst_n`` after a scan test, and a core reset empties
-       the table without clearing the macros.
+     - None in logic. The specification requires both resets after a scan test, and a core reset
+       empties the table without clearing the macros.
      - ``test=core_reset``, in which every range held before a core reset faults after it, and
        ``test=both_resets``, which ends with 40 cycles of shift with random scan inputs and traffic,
        then ``rst_n`` at its minimum length, after which the old ranges fault and normal traffic

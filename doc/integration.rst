@@ -225,6 +225,10 @@ Clocks
 Both clocks carry 27 ps of setup and 8 ps of hold uncertainty, with 5% on-chip variation on cells and
 nets and 10% on the SRAMs.
 
+``clk`` must run while the ring carries traffic. A ring access to a core register of an instance whose
+``clk`` is stopped is never answered, and it stops the whole ring, the other instance included
+(Sheema-RST interface specification, Register ring).
+
 Insertion delay
 ---------------
 
@@ -360,8 +364,10 @@ reset answers ring accesses to core registers with the error bit.
      - 40 ns
      - the core side of the ring handshake must be idle and seen idle, 38.64 ns
 
-The lengths hold with both clocks running at their functional periods. At power-up both resets must be
-applied with both clocks running, and after a scan test a core reset is needed.
+The lengths hold with both clocks running at their functional periods. At power-up and after a scan
+test both resets must be applied, each for at least its minimum length, with both clocks running, and
+software writes CONTROL after both have ended, because the unreset ring node can write it after the
+core reset has ended.
 
 First access after reset: let T be the first rising edge of the domain clock at which the reset pin is
 sampled high. The ready outputs rise at edge T+2 at the earliest, so the first transfer can take
@@ -417,8 +423,9 @@ The design is full scan with clock gating: 6,291 scan flops in nine chains, stit
 In ``func`` the chip must hold ``scan_en`` and ``scan_mode`` at 0. ``scan_en`` drives the scan enables
 of about 6,300 flops and the test enables of the clock gates (all gated clocks, SRAM clocks included,
 run during shift); ``scan_mode`` replaces each synchronized reset by its pin, so that the resets are
-controllable in test. The SRAMs are written with shift data during shift. The chains stay within their
-domain, and no chain ends on the first stage of a synchronizer. Capture was not analysed (see below).
+controllable in test. The SRAMs are written with shift data during shift, and both resets must be
+applied after a scan test (see Resets). The chains stay within their domain, and no chain ends on the
+first stage of a synchronizer. Capture was not analysed (see below).
 
 Power
 =====

@@ -248,9 +248,9 @@ The response carries the tag, the fault bit and, on a hit, the remote node, the 
 permission bits, computed as given in the specification, section Translation.
 
 Responses return in the order in which the requests were accepted, one for each request. The response
-to a request accepted at edge 0 is valid from edge 12 at the earliest, and without contention its
-handshake takes place at edge 13. The response waits in the queue for as long as ``lk_rsp_ready`` is
-low, and a response in the queue is not delayed by updates.
+to a request accepted at edge 0 is valid from edge 12, or from the handshake of the response before it
+when that is later, until its own handshake. Without contention that handshake takes place at edge 13.
+Updates do not delay a response in the queue.
 
 At most 16 lookups are in flight, counted from the request handshake to the response handshake.
 ``lk_req_ready`` is high in a cycle when, after the transfers at the edge that starts it, fewer than 16
@@ -277,6 +277,15 @@ its response has been taken, and while ``update_stop`` is set or the core is in 
 its tag and status until ``upd_rsp_ready`` takes it. Responses therefore return in command order. A
 refused command (overlap, not found, full, bad opcode or bad range) leaves the table unchanged.
 
+The engine carries out a command as a sequence of engine accesses, one at a time, as given in the
+specification, section Table algorithm. An engine access is a probe, a read or a write of one row at
+one level (a leaf entry at the leaf level), or a root operation. Every engine access of a command, the
+frees at the end of a delete included, is made before its response is offered. A command with n engine
+accesses offers its response at most 30 + 14 x n cycles after its acceptance, whatever the lookup
+traffic. The specification derives this bound in section Update engine. A command without an access
+(bad opcode, bad range, or a delete or modify on an empty table) offers its response 2 cycles after its
+acceptance.
+
 Register ring
 =============
 
@@ -301,7 +310,8 @@ bits      field
 
 A reply has the reply bit set, the request's write bit and address, a hop count of zero and the error
 bit. Its data is the value read, or the register's value after a write, and zero when the error bit is
-set.
+set. A node that executes a request ignores its error bit and, in a read, its data. A node that forwards
+a request changes only its hop count.
 
 The node holds one message in its buffer and one on ``ring_out``, used in order, and messages leave the
 node in the order in which they arrived. A reply or a forwarded message is driven onto ``ring_out`` only
@@ -311,11 +321,24 @@ at the edge that fills the buffer and rises at the edge at which the buffer move
 node thus takes at most one message every two ``ring_clk`` cycles. A request whose hop count exceeds the
 number of nodes returns to the master as a request, with its hop count lowered by the number of nodes.
 
-With ``ring_out_ready`` high, a forwarded message, a reply for a ring-domain register and the error
-reply to an unknown address or to a write of an RO register leave 2 ``ring_clk`` cycles after the
-request is taken. A reply for a core register, including the error reply during a core reset, leaves
-about 5 cycles after it. A second core access follows only once the acknowledge of the first has
-fallen, about 3 cycles later.
+Reply times are counted in ``ring_clk`` cycles from the edge at which the request is taken to the
+handshake of its reply, with ``ring_out_ready`` high. A forwarded message, a reply for a ring-domain
+register and the error reply to an unknown address or to a write of any RO register, the core registers
+included, leave after 2 cycles. A read of a core register and a write of CONTROL are answered through
+the handshake with the core domain, during a core reset too. The node raises its request to the core at
+the edge after it takes the message, or at the third edge after the previous core reply appeared on
+``ring_out`` when that is later, and the reply's handshake follows 4 cycles after the request rises. At
+the functional clocks such a reply therefore leaves after 5 cycles, or after 6 when the request is taken
+at the edge after the previous core reply appeared. A synchronizer that resolves one edge late, as
+counted in the specification, section Minimum reset lengths, can add one cycle each to the rise of the
+acknowledge, to its sampling in the node and to the wait for the previous acknowledge to be seen low.
+The reply then leaves after 5 to 7 cycles, and after up to 9 when the request is taken at one of the
+two edges after the previous core reply appeared.
+
+``clk`` must run while the ring carries traffic. A core-register request leaves the node's buffer only
+when its acknowledge returns, so an access to a core register of an instance whose ``clk`` is stopped
+is never answered. ``ring_in_ready`` of that node then stays low, and the whole ring stops, the other
+instance included.
 
 Registers
 ---------
@@ -344,7 +367,7 @@ Registers
      - core
      - RO
      - bit 0 table empty, bit 1 engine busy (high from the acceptance of a command until its response
-       is offered, and low while a response waits to be taken)
+       is offered, and low while a response waits to be taken), bits 31:2 read as zero
    * - 0x11
      - CONTROL
      - core
@@ -444,12 +467,12 @@ Register accesses and traffic
 
 A read of LOOKUPS, FAULTS or UPDATES counts all events up to the edge at which the request entered
 ``ring_in`` and no event after its reply appeared on ``ring_out``. Events in between may or may not be
-counted. ENTRIES and STATUS bit 0 give the value before or after a command that runs during the
-access, and STATUS bit 1 reads one when the access is performed while a command is in progress. Once
-the reply to a CONTROL write that sets ``lookup_stop`` has appeared on ``ring_out``, no lookup is
-accepted. After the reply to a write that sets ``update_stop``, no command is accepted, and a command
-that was accepted earlier completes and returns its response. Clearing either bit lets the channel run
-again.
+counted. ENTRIES and STATUS bit 0 give their value at one edge between the request entering
+``ring_in`` and its reply appearing on ``ring_out``, and STATUS bit 1 reads one when the access is
+performed while a command is in progress. Once the reply to a CONTROL write that sets ``lookup_stop``
+has appeared on ``ring_out``, no lookup is accepted. After the reply to a write that sets
+``update_stop``, no command is accepted, and a command that was accepted earlier completes and returns
+its response. Clearing either bit lets the channel run again.
 
 Both response channels held
 ---------------------------
@@ -464,10 +487,11 @@ Resets
 ======
 
 Each reset must last at least the minimum length given in the specification, section Minimum reset
-lengths, with its clock running. It passes through a two-stage synchronizer in its domain. Let S be the
-first rising edge of the domain clock at which the reset port is sampled low, and T the first edge at
-which it is sampled high again. The domain is in reset from edge S+1 until edge T+1, and its logic is
-cleared at edge S+2. A sample taken while the port changes may move S or T by one edge.
+lengths, with its clock running, and it may start again at any time after the previous one has ended.
+It passes through a two-stage synchronizer in its domain. Let S be the first rising edge of the domain
+clock at which the reset port is sampled low, and T the first edge at which it is sampled high again.
+The domain is in reset from edge S+1 until edge T+1, and its logic is cleared at edge S+2. A sample
+taken while the port changes may move S or T by one edge.
 
 While a domain is in reset, its ready outputs are low and its valid outputs are low. Each of them is
 gated by the synchronized reset, so it is forced low when the synchronized reset rises after edge S+1,
@@ -507,14 +531,19 @@ accepted as soon as ready rises.
 
 After a core reset the table is empty, all lookups fault, and CONTROL, ENTRIES and the counters are
 zero. After a ring reset SCRATCH is zero, and CONTROL holds either its old value or the value of a
-CONTROL write that the ring reset dropped. At power-up both resets must be applied with both clocks
-running. The assertions in the RTL hold only once both resets have been applied, because before that
-the flops that they read hold their power-up values.
+CONTROL write that the ring reset dropped. At power-up and after a scan test, both resets must be
+applied for at least their minimum lengths with both clocks running, and software writes CONTROL once
+both have ended. Until the ring reset clears the ring node, its buffer can hold a CONTROL write of
+random content, which is performed when the core side first sees it after the core reset has ended. The
+assertions in the RTL hold only once both resets have been applied, because before that the flops that
+they read hold their power-up values.
 
 Scan
 ====
 
 In the functional mode ``scan_en`` and ``scan_mode`` are held at 0. In the shift mode both are held at 1
-and both clocks run at 100 MHz. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``. The
-macros are written with shift data during shift, and ``rst_n`` must be applied after a scan test. In
-``scan_mode`` the resets follow their ports without synchronization.
+and both clocks run at 100 MHz. Chains 0 to 7 are clocked by ``clk`` and chain 8, which holds every
+flop of the ring domain, by ``ring_clk``. The macros are written with shift data during shift. After a
+scan test the ring node can offer a message of random content on ``ring_out`` or raise a core request,
+so both resets must then be applied as at power-up (see Resets). In ``scan_mode`` the resets follow
+their ports without synchronization.

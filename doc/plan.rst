@@ -276,6 +276,60 @@ set sep   separator p set to the given key
 clear     count 0
 ========  ==============================================================================
 
+The duration of a command follows from the engine's states. An access takes the cycle of the state that
+issues it, up to two cycles until edge 0 of its slot, and the cycles from edge 0 to the slot edge at
+which it completes (see Fence), after which the next state starts. A probe or a leaf read completes at
+slot edge 11, so an access takes at most 1 + 2 + 11 = 14 cycles. A root operation and a write at L1 take
+4 cycles, a write at L2, L3 or the leaf level 6, 9 or 12, and a read of a row 2 cycles more than a write
+at its level. Each other state takes one cycle, and the engine assembles a row to be written one child
+at a time, in two cycles a child. A command with n accesses thus takes 14 x n cycles, plus its other
+states, less what its shorter accesses leave of their 14. That remainder is largest for a delete that
+merges twice, at 30 cycles. The removed entry's L3 row keeps five entries and merges them into a left
+sibling of one entry, the L2 row above does the same with its remaining five children, and the L1 row
+above, the only child of the root, keeps five children and is rewritten. With each access waiting two
+cycles for its slot, the delete takes these cycles.
+
+=============================================================  ========  ======
+states                                                         accesses  cycles
+=============================================================  ========  ======
+decode and probe                                               1         14
+probe result and delete check                                  0         2
+L3 removal (12), partner read (12) and merge with write (24)   2         48
+L2 removal (12), partner read (9) and merge with write (21)    2         42
+L1 removal (12) and write (4)                                  1         16
+raise check                                                    0         1
+frees of the leaf entry (13), L3 row (10) and L2 row (7)       3         30
+end of the frees, count and response                           0         3
+total, 30 + 14 x 9                                             9         156
+=============================================================  ========  ======
+
+The largest remainder of an insert is 23 cycles. It splits a full L3 row, which keeps three children and
+gives four to the new row, takes its rows at the high-water marks rather than from the free lists, and
+inserts the new row into an L2 row of five children, in 93 cycles for its 5 accesses.
+
+No other command has a larger remainder, because the remainder adds up over the steps of a command. A
+step in the table below includes its accesses, the assembly of its rows and the allocation or free of its
+row, and its figure at a level is the most that it adds there.
+
+=======================================================  ====  ====  ====
+step                                                     L3    L2    L1
+=======================================================  ====  ====  ====
+delete, merge into the left sibling                      16    7     1
+delete, rewrite, unlink or merge into the right sibling  7     4     2
+delete, raise into a row of the level                    none  5     3
+insert, split of a full row                              7     1     -3
+insert, write of the parent                              8     5     3
+=======================================================  ====  ====  ====
+
+A root op takes back 10 cycles. The probe result, the checks, the free of the leaf entry and the
+response add at most 5 cycles to a delete, and the probe result, the checks, the leaf entry, the walk
+back down the levels and the response at most 11 to an insert. A raise into a row follows only a rewrite
+at L3 or L2, and a merge into the left sibling takes the raise along, so a delete with a raise stays
+within 5 + 7 + 4 + 5 = 21 cycles. A delete thus reaches at most 5 + 16 + 7 + 2 = 30, and an insert
+11 + 7 + 5 = 23. A modify adds nothing and a refused command at most 4, whereas a clear and an insert
+into an empty table take back 8 and 23. A command with n accesses therefore offers its response at most
+30 + 14 x n cycles after its acceptance.
+
 Table algorithm
 ===============
 
@@ -523,6 +577,20 @@ count one ``clk`` cycle after their events, which are registered first, and CONT
 ``lookup_stop`` and ``update_stop`` from the cycle after the write. CONTROL and the counters reset with
 the core.
 
+At the functional clocks the acknowledge rises at the fifth ``clk`` edge after the request (two
+synchronizer stages, capture, decode and access), 3.64 to 4.55 ns after it and so within one ring
+period. The node samples it at the next ring edge, sees it one edge later, moves the reply onto
+``ring_out`` at the third edge after the request rose and hands it over at the fourth. The node raises
+the request at the edge after it takes the message, which gives 5 ``ring_clk`` cycles from the take to
+the reply's handshake. The request falls when the reply moves onto ``ring_out``, and the acknowledge
+falls within three ``clk`` periods (2.73 ns), so the node sees it low two edges later and can raise the
+next request at the third. A message taken at the edge after the previous core reply moved thus waits
+one edge more, 6 cycles. Allowing one late edge at each synchronizer, as under Minimum reset lengths,
+the acknowledge rises up to six periods (5.45 ns) after the request and can miss the first ring edge,
+and each of the node's samples of the acknowledge, rising and falling, can take one edge more. The
+falling acknowledge still comes within four periods (3.64 ns). That gives 7 cycles, and 9 behind another
+core access.
+
 Clocks, resets and modes
 ========================
 
@@ -573,8 +641,13 @@ falls at the edge at which the synchronized reset rises, one edge before the reg
 
 A ring access to a core-domain register that is performed while the core is in reset, or whose request
 the core side already saw when the core reset ended, completes with the error bit and writes nothing.
-The second rule covers power-up, when the unreset ring node may hold a request of random content while
-the short core reset ends first.
+The second rule covers a request of random content that the unreset ring node has raised at power-up and
+that the core side already sees when the short core reset ends. The arm flag is set at every edge at
+which the request is seen low, so a request that the core side first sees after the core reset has ended
+is performed. When both resets start together, the node can still raise a CONTROL write of random
+content in its first ring cycles, before the ring reset clears it, and CONTROL can then hold
+``lookup_stop`` or ``update_stop`` after both resets. Software therefore writes CONTROL after both
+resets (Sheema-RST interface specification, Resets).
 
 Minimum reset lengths
 ---------------------
@@ -617,12 +690,15 @@ The design is full scan with clock gating. Each clock domain has separate chains
 one on ``ring_clk``, stitched by location after placement. No chain crosses a domain or ends on the
 first stage of a synchronizer. The clock gates take ``scan_en`` as their test enable, and all gated
 clocks, the macro clocks included, run during shift. The macros are written with shift data during
-shift, and a core reset is needed after a scan test. The scan ports stand in the RTL, with ``scan_out``
+shift. Chain 8 holds the whole ring domain, 136 flops: the node's buffer and output register with their
+valid flags, the registered ready, the core request, SCRATCH and the two synchronizers. After shift the
+node can therefore offer a message of random content on ``ring_out`` or raise a core request, and both
+resets are needed after a scan test, as at power-up. The scan ports stand in the RTL, with ``scan_out``
 tied low until stitching. ``scan_en`` reaches about 6,300 scan enables and ``scan_mode`` the reset
 bypass muxes through buffer trees that placement builds. Both are constant under the case analysis of
 either mode, so the repair that builds them runs with the case analysis lifted. Every other port that
-switches meets one buffer at its pin. The chains exist only after those port buffers, so the stitch
-step puts a buffer of its own at each ``scan_out`` pin.
+switches meets one buffer at its pin. The chains exist only after those port buffers, so the stitch step
+puts a buffer of its own at each ``scan_out`` pin.
 
 Partition
 =========
