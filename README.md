@@ -154,25 +154,26 @@ The ASAP7 kit is read from the platform of the OpenROAD flow scripts (`$FLOW_HOM
 and the seven-metal technology is built from it under `build/`.
 
 `make ci` is the test command and runs the checks that every change must pass: the reference model's
-tests, the `signoff` checks `lock`, `design` and `bench` on release 1.0's sources, and `lock`,
-`design`, `bench`, `mutants` and `coverage` with the model's tests on the patched copy of release
-1.1, the flow through placement with its checks for unconstrained endpoints, constraints that match
-nothing, illegal macros and open supplies, the early sign-off check on the placed design, and the
-check of the placed design against the floorplan and scan targets.
+tests, the `signoff` checks `lock`, `design` and `bench` on release 1.0's sources, and `lock`, `design`,
+`bench`, `mutants` and `coverage` with the model's tests on the patched copy of release 1.1, the flow
+through placement with its checks, in `func` and in `shift`, for unconstrained endpoints, unclocked
+registers, constraints that match nothing, illegal macros and open supplies, the early sign-off check on
+the placed design, and the check of the placed design against the floorplan and scan targets.
 
 `make signoff` signs off release 1.1. It builds release 1.0's database (`make final`: synthesis,
 floorplan, scan, placement, clock tree, routing, three repair rounds after extraction, GDS and SPEF),
 applies the patches in `eco/` to a copy of the sources in `build/eco/src` (`make eco-src`) and
 synthesizes it (`make eco-synth`), runs the ECO on the database (`make eco-layout`, into
 `build/eco/pnr`), and then runs the whole `signoff` command with the ECO's configuration and the
-project's own checks that `signoff` does not make (clock insertion delay and skew against the
-specification's targets, with their breakdown, worst-tile IR drop at TT and SS, four-state reset
-simulation, scan shift through every chain, SLVT share, GDS layers, floorplan, and the checks of the
-hand-off views). `make signoff-1.0` does the same for release 1.0 on its own database. `make eco-views`
-and `make views` write and check the hand-off views of release 1.1 and release 1.0, `make eco-paths`
-and `make eco-gds-diff` compare the two layouts, `make paths` reports the worst paths by group,
-`make picture` draws the layout picture of release 1.0's final database, `make model` runs the
-Murphi models and `make formal` the proofs, which stay outside CI apart from the handshake proof.
+project's own checks that `signoff` does not make (a clock edge at every register and SRAM clock pin in
+both modes, clock insertion delay and skew against the specification's targets, with their breakdown,
+worst-tile IR drop at TT and SS, four-state reset simulation, scan shift through every chain, SLVT
+share, GDS layers, floorplan, and the checks of the hand-off views). `make signoff-1.0` does the same
+for release 1.0 on its own database. `make eco-views` and `make views` write and check the hand-off
+views of release 1.1 and release 1.0, `make eco-paths` and `make eco-gds-diff` compare the two layouts,
+`make paths` reports the worst paths by group, `make picture` draws the layout picture of release 1.0's
+final database, `make model` runs the Murphi models and `make formal` the proofs, which stay outside CI
+apart from the handshake proof.
 
 The specification, the interface specification and the design review are in `doc/`, and the run table
 and the records of the runs are in `runs/`.
