@@ -346,3 +346,13 @@ or out of an SRAM rests on its typical-only Liberty view and is an estimate.
      - 0
      - 6,120
      - Release 1.1
+   * - route 22
+     - RTL 5d56949 (frozen), clean clone of 3fb653e with an empty build folder, moved forward to b370b73 before sign-off
+     - ``make eco-layout`` from synthesis, then ``make signoff`` of release 1.1 with the shift-mode clock check: ``signoff`` PASS (30 checks, record 21 of 21; lock run on its own, PASS), 10 of 10 steps pass
+     - +10.7
+     - 0
+     - +7.3 (FF, both modes)
+     - 0
+     - 0
+     - 6,120
+     - Route 22: release 1.1 rebuilt from an empty build folder

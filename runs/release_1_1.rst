@@ -108,7 +108,7 @@ The record check compared the release run with run eco 2's figures and found all
 bounds. Mutants left release 1.0's two survivors (91 and 102), which are argued in Mutants and not
 proved.
 
-Not run: a ``make signoff`` from a fresh clone of the release commit in which every stage, release
-1.0's included, runs in that checkout. Route 21's stages were built in this clone from an empty
-folder at commit 78bc741, whose inputs to them equal those of the release commit, and their results
-equal run route 20's.
+Run route 22 later built every stage of release 1.1, release 1.0's included, in a clean clone of
+commit 3fb653e from an empty build folder, and ``make signoff`` passed in it at commit b370b73 with the
+same figures (record Route 22). The clone was moved forward before the sign-off stage, by commits that
+change no input of a layout stage.

@@ -19,10 +19,12 @@ Release 1.1 adds guard ranges: a range whose four permission bits are all zero m
 fault, as the specification's section Translation gives. Release 1.1 is release 1.0's signed-off layout
 with the change made as an ECO, two cells and seven nets, and its ECO sign-off configuration
 (`signoff/sheema_rst_guard.toml`) gave SIGNOFF PASS. The figures below are those of release 1.1 (run eco
-2, commit 00d5bae, and the release run on commit 5adb601). The RTL of release 1.0 is frozen at commit
-5d56949, and the outline at freeze is a die of 559.872 x 114.480 um (64,094 um2) around a core of
-555.552 x 110.160 um, at 52.0% starting utilization, 5:1, long axis east-west. The run records are in
-`runs/` (see `runs/README.rst` for the table).
+2, commit 00d5bae, and the release run on commit 5adb601). Run route 22 rebuilt release 1.1 from an
+empty build folder and `make signoff` passed again at commit b370b73 with the same figures, with a clock
+check that also requires a clock edge at every register and SRAM clock pin in both modes. The RTL of
+release 1.0 is frozen at commit 5d56949, and the outline at freeze is a die of 559.872 x 114.480 um
+(64,094 um2) around a core of 555.552 x 110.160 um, at 52.0% starting utilization, 5:1, long axis
+east-west. The run records are in `runs/` (see `runs/README.rst` for the table).
 
 | target (statement of work) | limit | measured | run and commit |
 |---|---|---|---|
@@ -35,14 +37,14 @@ with the change made as an ECO, two cells and seven nets, and its ECO sign-off c
 | registers on port paths | within 5% of the period of their mean | met at every corner, 29.6 ps at most (SS) against 45.5 ps | `make signoff`, eco 2, 00d5bae |
 | clock pin slew at TT (`signoff` limit) | 60 ps | 38.2 ps, no pin over | `make signoff`, eco 2, 00d5bae |
 | slew at every corner (Liberty limit) | 320 ps | 287.0 ps at SS, 273.2 ps at FF | `make signoff`, eco 2, 00d5bae |
-| modes, full scan, clock gating | func and shift | 9 chains (8 on `clk`, 1 on `ring_clk`), 6,291 flops, each shifted through by the own check; 65 clock gates, among them one for each of the 31 root separators and one for each SRAM | `make signoff`, eco 2, 00d5bae |
+| modes, full scan, clock gating | func and shift | 9 chains (8 on `clk`, 1 on `ring_clk`), 6,291 flops, each shifted through by the own check; 65 clock gates, among them one for each of the 31 root separators and one for each SRAM; every register and SRAM clock pin gets a clock edge and every endpoint is constrained in `func` and `shift` | `make signoff`, eco 2, 00d5bae; own check-clock in `make signoff` and CI's placement check, route 22, b370b73 |
 | SLVT share | at most 35% | 9.0% (3,629 of 40,121 cells) | `make signoff`, eco 2, 00d5bae |
 | outline and utilization | 5:1, 52%; die area goal 64,100 um2 | die 559.872 x 114.480 um (64,094 um2), core 555.552 x 110.160 um, 52.0% at the floorplan; the outline is a fixed figure of the flow's settings | frozen RTL, 5d56949; `signoff` goals pass, eco 2 |
 | pin edges, macro order and orientation | as planned | 563 checks pass | `make signoff`, eco 2, 00d5bae |
 | layers M1 to M7 only | no M8, M9, V7, V8 | no shape above M7 in the GDS; router violations 0 | `make signoff`, eco 2, 00d5bae |
 | static IR drop per rail | 3% | `signoff` at TT: 1.71% VDD, 1.91% VSS (13.4 mV at `l1_ram`); own check on VSS: 1.94% (13.58 mV) at TT (estimates) | `make signoff`, eco 2, 00d5bae |
 | own IR target at SS | 2.7% (17.0 mV) | 14.66 mV (2.33%) on VSS at SS on SS power (estimate) | own check-ir in `make signoff`, eco 2, 00d5bae |
-| clock tree targets | 560 ps insertion, 70 ps spread at SS; 370 and 45 ps at FF | 509.7 and 65.7 ps at SS, 316.9 and 41.7 ps at FF | own check-clock in `make signoff`, eco 2, 00d5bae |
+| clock tree targets | 560 ps insertion, 70 ps spread at SS; 370 and 45 ps at FF | 509.7 and 65.7 ps at SS, 316.9 and 41.7 ps at FF | own check-clock in `make signoff`, route 22, b370b73 |
 | DRC and LVS | no class beyond a stock block's | DRC passes, LVS passes | `make signoff`, eco 2, 00d5bae |
 | power at TT, workload | none | 85.4 mW, macros by Liberty plus the assumed figure (estimate) | `make signoff`, eco 2, 00d5bae |
 | placed cells | about 50,000 planned | 33,023 cells from synthesis of release 1.0, 40,119 standard cells placed after the tree and repair, and 40,121 with the ECO; the specification corrects the planned size to this | route 20, eco 2 |
