@@ -58,3 +58,9 @@ The clock check of b370b73 fails on any register or SRAM clock pin without a ris
 Shift-mode checks). It found none at either corner in either mode: 6,155 ``clk`` registers and 19 SRAM
 clock pins, 136 ``ring_clk`` registers, 509.7 ps latest register and 65.7 ps spread at SS, 316.9 and
 41.7 ps at FF.
+
+A release run on commit 3440f62 in the same clone (``signoff run signoff/sheema_rst_guard.toml
+--release`` with a folder of its own) gave SIGNOFF PASS, 31 checks, lock included and record 21 of 21,
+in 25 min::
+
+   SIGNOFF PASS sheema_rst_guard: 31 passed; not applicable: antenna, rebuilt, levels
